@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+who worked from the requirements and the plan alone. A second review of the
+plan followed and raised five more cases (S1 to S5). Each row gives the case
+that broke the plan, its severity, the fix now in the specification, and the
+test or run that covers it. No requirement was eased.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - In the virus workload every bank sweeps. A sweep that holds the tag slot
+       keeps the arbiter from granting, ready stays low and the workload stops.
+     - serious
+     - Each way's page index is kept in flops beside its valid bit. The sweep
+       walks those flops and never takes the tag slot. A way of a pending page
+       counts as a miss.
+     - test=virus (lookups, fills and sweeps in every bank in one window)
+   * - R2
+     - A fill waiting in the top or in the bank while a store to its line
+       retires writes stale operations later.
+     - serious
+     - Stores and the snoop are compared every cycle with the fill buffer and
+       with the bank's fill stage on page and line. A matching fill is
+       dropped, and so is a fill of a pending page.
+     - bench store-against-fill cases, bank pipeline model
+   * - R3
+     - Two fills of one line fill two ways, and a one-hot-to-binary encoder
+       returns the data of a third way.
+     - serious
+     - The hit way is chosen by a fixed-priority select, so a line held twice
+       returns the lower way. S5 later removed the set read that avoided the
+       second copy.
+     - bench duplicate-fill case
+   * - R4
+     - The MBIST run toggle starts a run after a core reset or a TAP reset.
+     - serious
+     - The run request is a level, cleared by trst_n. The clk side starts only
+       on a rising synchronized level, after it has seen the level low since
+       its own reset.
+     - bench MBIST run, resets after a finished run
+   * - R5
+     - MBIST runs under traffic and leaves valid lines of March data.
+     - serious
+     - A run is treated as a reset of the cache logic. Ready is low until
+       done, and the valid bits, pseudo-LRU, page-index flops and filter
+       entries are cleared when done rises.
+     - bench MBIST run in mid-traffic
+   * - R6
+     - A core reset between a filter hit and its flush loses the flush.
+     - serious
+     - The first cycle after a core reset carries a flush with flush_snoop.
+     - bench reset run
+   * - R7
+     - A lookup accepted in the flush cycle is answered, and its operations
+       are taken for the restart.
+     - serious
+     - Lookups accepted up to and including the flush cycle get no response.
+     - bench flush run
+   * - R8
+     - One M9 strap per bump drops about 29 mV at the top against a share of
+       about 11 mV.
+     - serious
+     - M8 and M9 are dense meshes, several straps a net in each bump pitch,
+       and each bump lands on every strap of its net under its pad.
+     - signoff ir at the top with the bumps as sources
+   * - R9
+     - SRAM inputs driven straight from flops miss hold at FF by a few ps.
+     - minor
+     - The bank's area carries one hold buffer per SRAM input, with room
+       beside each SRAM pin edge.
+     - signoff timing of the bank at FF
+   * - R10
+     - A 5 um ring and 10 um channels are not whole track pitches, so bank
+       pins land off the top's tracks.
+     - minor
+     - Ring, channels and spine are whole multiples of the track pitches
+       (4.992 um and 9.984 um).
+     - top floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A fill that needs a filter entry when all are taken sweeps and frees
+       the oldest entry with no flush. A store to that page retiring later
+       matches nothing, and operations already delivered from it retire
+       stale. Invalidate-all has the same gap.
+     - serious
+     - A capacity eviction, an invalidate-all and the end of an MBIST run each
+       raise one flush with flush_snoop, as the end of a reset does.
+     - bench eviction and invalidate-all cases
+   * - S2
+     - A line whose last instruction crosses its 64-byte window is covered by
+       one mask bit only, so a store to the next window misses it.
+     - serious
+     - Every instruction byte behind a fill lies in the 64-byte window of its
+       address. The decoders end a line at the window boundary.
+     - bench assertion on every fill it sends
+   * - S3
+     - A redirect in the flush cycle keeps its lookup, which belongs to the
+       path that the flush removes.
+     - serious
+     - The flush takes precedence. A lookup accepted with redirect_valid in a
+       flush cycle is dropped.
+     - bench flush run, flush and redirect in one cycle
+   * - S4
+     - A fill or lookup stalled behind low ready can go stale, and the plan
+       did not say whether it may be withdrawn.
+     - minor
+     - Requests may change or be withdrawn while ready is low. A fetch source
+       stops old-stream lookups once it sees flush_valid, and a fill source
+       withdraws a waiting fill on a store to its line.
+     - bench source rules (assertions on its own stimulus)
+   * - S5
+     - Fills of consecutive lines of one page go to one bank and take two
+       grants each, so the fill port runs at half rate.
+     - serious
+     - A fill takes one grant and writes without reading the set. A second
+       copy of a line is allowed. The fixed-priority select returns one copy
+       and a sweep clears both by page index.
+     - bench sequential-fill case

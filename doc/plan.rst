@@ -1,0 +1,240 @@
+Echinus-UOC implementation plan
+===============================
+
+Echinus-UOC is the decoded-operation cache of a wide-issue core. Two fetch
+lookups a cycle each return a line of four 64-bit operations, so the cache
+delivers eight operations a cycle when the lookups fall in different banks. A
+page filter watches retired stores and snoops and removes lines whose code has
+been written. The server processor carries sixteen copies, one per core.
+
+The design is eight copies of one hardened partition, ``uoc_bank``, under the
+top level ``uoc_top``. It is built in ASAP7 with OpenROAD-flow-scripts and our
+own Tcl hooks, and closes at 900 MHz (1.111 ns) at SS, 0.63 V, 100 C. The
+interface specification gives the ports, registers and cycle behaviour. This
+note gives the structure, floorplan, clocking and budgets behind it.
+
+Units
+-----
+
+Bank (``uoc_bank``, planned 22,000 cells):
+
+* four tag SRAMs (``fakeram_32x46``, one per way) and four data SRAMs
+  (``fakeram7_128x64``, one per operation slot, address {set, way}), each
+  behind a wrapper with the MBIST input mux;
+* 128 valid flops, a flop copy of each way's 4-bit page index (512 flops) and
+  3 bits of tree pseudo-LRU per set;
+* the lookup pipeline with a fixed-priority select of the hit way;
+* the fill stage, which writes one way per request without reading the set;
+* the page-filter segment of ``FILTER_ENTRIES`` entries, compared every cycle
+  with two stores and a snoop;
+* the sweep engine, one set a cycle over the page-index flops;
+* a March C- MBIST engine for the bank's eight SRAMs, and the scan ports.
+
+Top (``uoc_top``, planned 17,000 cells):
+
+* two lookup ports with two-entry buffers and registered ready;
+* the bank arbiter and the request multiplexers into each bank;
+* the fill port with its two-entry buffer and configuration decoder;
+* the store and snoop registers, broadcast to every bank;
+* the crossbar, an AND-OR tree per output port over the eight responses;
+* the flush sequencer;
+* the test access port, the reset synchronizers and the tck-to-clk
+  synchronizers.
+
+Pipelines and latency
+---------------------
+
+A lookup accepted in cycle *n* is registered at these edges:
+
+=======  ============================  =========================
+edge     register                      place
+=======  ============================  =========================
+n        port buffer                   top, spine centre
+n+1      bank request register         bank pin edge
+n+2      tag SRAMs take the set        bank
+n+3      data SRAMs take {set, way}    bank
+n+4      bank response register        bank pin edge
+n+5      crossbar output register      top, spine centre
+=======  ============================  =========================
+
+The operations are at the outputs in cycle *n*\ +6, against the limit of
+seven. The tag read, the way compare and the data SRAM address share cycle
+*n*\ +3, as the requirements fix. The request multiplexers and the crossbar
+each cross the top in one cycle, from a register at the spine centre to a
+register at a bank's pin edge and back.
+
+A store presented in cycle *s* reaches the bank store register at *s*\ +1, the
+bank hit register at *s*\ +2, the top hit register at *s*\ +3 and the flush
+output register at *s*\ +4, so ``flush_valid`` rises in cycle *s*\ +5 against
+the limit of seven.
+
+A request uses the tag SRAMs one cycle after the bank registers it and the data
+SRAMs one cycle later. A fill writes its tag in the first of those cycles and
+its operations in the second, in the same slots that a lookup would read, so
+requests in consecutive cycles never collide and fills to one bank run at one
+per cycle.
+
+Filter size
+-----------
+
+``FILTER_ENTRIES`` is a package constant, planned at 12 and legal from 8 to
+16. The first synthesis sets it to the value that comes nearest to 22,000
+cells a bank.
+
+Floorplan
+---------
+
+Bank
+~~~~
+
+The bank is a 3:2 rectangle at 52% starting utilization. The plan estimate is
+3,350 um2 of cells and 1,717 um2 of SRAM (four 16.72 x 21.6 um and four
+6.08 x 11.2 um), which gives a core of about 9,700 um2, or 120.5 x 80.5 um.
+The first synthesis replaces the estimate.
+
+The pin edge is the bottom edge of the bank, which faces the spine. The SRAMs
+stand in two columns against the left and right edges with their pins facing
+the middle (left column MY, right column R0). Each column holds its two tag
+SRAMs next to the pin edge and its two data SRAMs beyond them, so the tag read
+feeds the way compare and the data address at the shortest distance. The port
+registers line the pin edge, and the filter sits in the middle near the pin
+edge.
+
+The bank has about 810 signal pins, all on the pin edge on M5. The edge holds
+2,510 M5 tracks, so two tracks between pins leave 1,255 sites.
+
+One third of the M6 tracks over the bank are reserved for top routes, as
+horizontal bands at a fixed pitch. They carry no bank shapes and stay open in
+the bank's abstract.
+
+Top
+~~~
+
+The top places two rows of four banks on a central spine 24 um high. The north
+row stands R0 and the south row MX, so every pin edge faces the spine. With
+channels of 9.984 um between banks and a ring of 4.992 um at the die edge
+(whole multiples of the 0.048 um M5 and 0.064 um M6 pitches), the die is
+
+* width: 4 x 120.5 + 3 x 9.984 + 2 x 4.992 = 521.9 um,
+* height: 2 x 80.5 + 24 + 2 x 4.992 = 195.0 um,
+
+or about 102,000 um2. The lookup ports, arbiter, crossbar registers and flush
+sequencer sit at the spine centre, the fill buffer at the west end, and the
+store and snoop registers and the test access port at the east end.
+
+About 1,000 signals cross the spine centre east and west (512 of crossbar
+return, 256 of fill, 130 of store and snoop, 100 of lookup), against about
+1,200 tracks in the spine and 800 reserved M6 tracks over the banks. North and
+south ports reach the spine through the channels and over the banks on M7.
+
+Ports sit on the edges that their data flow calls for: fetch, redirect and
+flush north, fill west, store, snoop and test east, and decoded output south.
+
+Layers
+~~~~~~
+
+The bank routes signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
+power only.
+
+Clocking
+--------
+
+=====  ======  ===========================  =====================================
+clock  port    period                       use
+=====  ======  ===========================  =====================================
+clk    clk     1.111 ns, 10 ns in shift     all cache logic, SRAMs and MBIST
+tck    tck     40 ns                        test access port, asynchronous to clk
+=====  ======  ===========================  =====================================
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps on both clocks. Derates
+are 5% early and late on cells and nets, and 10% on the SRAMs, which have a
+typical view only. Setup is signed off at SS and hold at SS and FF.
+
+``clk`` enters at the north centre, drops through the centre channel and runs
+as a balanced trunk east and west along the spine, with taps at the middle of
+each bank pair's pin edges and at the top's flop groups. Skew is held to
+80 ps inside a bank and 100 ps across the levels, counting the bank's
+insertion delay.
+
+The only crossings between ``clk`` and ``tck`` are the MBIST run level
+(tck to clk) and the MBIST done level (clk to tck), each through a two-flop
+synchronizer, and the fail bits, which are read only while the synchronized
+done is high.
+
+Modes
+~~~~~
+
+=====  ========  ==============================================================
+mode   clk       settings
+=====  ========  ==============================================================
+func   1.111 ns  scan_en = 0, test_mode = 0
+shift  10 ns     scan_en = 1, test_mode = 1
+bist   1.111 ns  scan_en = 0, test_mode = 0, MBIST select active at the SRAM muxes
+=====  ========  ==============================================================
+
+Port budgets
+~~~~~~~~~~~~
+
+In func and bist the external delays count from the mean clock arrival at the
+port registers, with a minimum of 0:
+
+=============================  ======
+ports                          delay
+=============================  ======
+fetch, redirect, flush         390 ps
+decoded output                 440 ps
+fill                           500 ps
+store, snoop                   610 ps
+=============================  ======
+
+Test
+----
+
+Every clk flop becomes a mux-D scan flop (SDFH), swapped by our own script
+after the floorplan and stitched in placement order after global placement.
+SDFH has only QN, so the chains invert. A bank has two chains of about 1,350
+flops (``scan_in[1:0]``, ``scan_out[1:0]``). Top chain 2b+c runs through bank
+b's chain c and then a segment of top flops. The reset synchronizer flops need
+an asynchronous reset that no ASAP7 scan flop has, and the test access port's
+tck registers set the test up, so both stay off the chains. No chain ends on a
+synchronizer's first stage. ``test_mode`` bypasses the reset synchronizer.
+
+Clock gates wrap ``ICGx2_ASAP7_75t_L`` with SE on ``scan_en``. They gate the
+filter entries, the fill and response registers and the MBIST engine.
+
+Power
+-----
+
+=====  ===============================================================  ===========
+level  grid                                                             IR share
+=====  ===============================================================  ===========
+bank   M1 and M2 followpins, M5 straps over the cells and SRAM columns,  0.8% a rail
+       M6 straps outside the reserved bands as the bank's pins
+top    M1 and M2 in the spine, channels and ring, M5 and M6 in the       1.6% a rail
+       spine, M7 for vias only, M8 and M9 dense meshes over the die
+=====  ===============================================================  ===========
+
+The limit is 3% of static drop at 1.25 times the virus workload's power. Drop
+is linear in current, so that is 2.4% at the measured power, shared out as
+0.8% in the bank and 1.6% at the top because the drops of the levels add.
+
+The estimate at TT is 16.8 mW of SRAM and about 8 mW of cells a bank and about
+20 mW at the top, about 220 mW in all, or 2.2 W/mm2 with 8.3 W/mm2 over each
+data SRAM. At 0.7 V that is about 310 mA. The bumps sit on a 50 um grid over
+the whole die with VDD and VSS alternating as a checkerboard, about 20 a net,
+so each carries about 16 mA. One strap a bump would drop about 29 mV at the
+top against a share of about 11 mV, so M8 and M9 are dense meshes with
+several straps a net inside each bump pitch, and each bump lands on every M9
+strap of its net under its pad. Each SRAM counts the specification's power
+(3.0 mW for a 128x64 and 1.2 mW for a 32x46). IR figures are estimates because
+the SRAM views are abstract.
+
+The virus workload runs both lookup ports on alternating data, hits the filter
+with two stores and a snoop every cycle, keeps a sweep going in every bank and
+sends a fill every cycle. Its standard-cell power must be at least 1.5 times
+that of the sustained fetch workload.
+
+Vt
+--
+
+LVT is the base Vt. SLVT is used by repair alone, up to 25% of the cells.
