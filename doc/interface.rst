@@ -191,7 +191,8 @@ A fill is dropped, with no effect on the bank, when:
 
 * a store or snoop to its line (same physical page and line in page) is
   presented in or after the cycle in which the fill was accepted and before
-  the fill writes its tag;
+  the cycle in which the fill is granted. A store presented in the grant
+  cycle or later finds the line in the filter and hits;
 * its page is pending in the bank's filter;
 * its page needs a new filter entry and every entry is taken. The bank then
   starts a sweep of its oldest entry that is not already pending (oldest by
@@ -233,7 +234,7 @@ misses every line written before the packet.
 Page filter
 -----------
 
-Each bank holds ``FILTER_ENTRIES`` (12) filter entries. An entry holds a valid
+Each bank holds ``FILTER_ENTRIES`` (16) filter entries. An entry holds a valid
 bit, a physical page, a 64-bit mask of the lines of that page that the bank
 holds, a pending bit, and the set at which its sweep started.
 
@@ -293,6 +294,9 @@ The flush or a redirect in cycle *f* drops lookups:
   first of the new stream and is kept, unless ``flush_valid`` is also high in
   cycle *f*. The flush takes precedence because it removes the branch that
   redirected.
+* A dropped lookup that still waits in its port buffer keeps its place. It is
+  granted and looked up like any other, and only its response is suppressed,
+  so lookups behind it keep their order and timing.
 
 Reset
 -----
@@ -316,7 +320,10 @@ Reset
 
 ``trst_n`` resets the test access port alone: its state goes to
 Test-Logic-Reset, the instruction to IDCODE and the MBIST run bit to 0. The
-cache keeps running, and an MBIST run in progress completes.
+cache keeps running, and an MBIST run in progress completes. ``trst_n`` is
+asserted asynchronously and released through a two-flop synchronizer on
+``tck``, so the port stays in Test-Logic-Reset at the first two rising edges
+of ``tck`` after ``trst_n`` rises and follows ``tms`` from the third.
 
 ``test_mode`` high passes ``rst_n`` around the synchronizer, for scan test.
 
@@ -336,6 +343,8 @@ A run is treated as a reset of the cache logic:
   response.
 * Each bank runs March C- on its four data SRAMs together, then on its four
   tag SRAMs together, and records a sticky fail bit.
+* The fill buffer is emptied at the start, configuration packets in it
+  included. The configuration registers keep their values.
 * When every bank is done, all valid bits, pseudo-LRU bits, page-index flops
   and filter entries are cleared, ``flush_valid`` with ``flush_snoop`` is high
   for one cycle, and the ready outputs rise in the cycle after it.
@@ -378,7 +387,8 @@ lookup and fill in one set                  the grant order decides: a lookup gr
                                             does not. Accepted in one cycle, the order is free.
 fill against store or snoop on one line     the fill is dropped if the store is presented in
                                             or after the fill's acceptance cycle and before
-                                            its tag write; once written, the store hits
+                                            its grant cycle; from the grant cycle on, the
+                                            store hits
 two fills of one line                       both are written, to two ways; lookups return the
                                             lower way and a sweep clears both
 sweep against lookup                        a lookup compared after the hit misses the page
@@ -403,7 +413,7 @@ input is captured by a register in the bank, and every output comes from one.
 port                        dir  description
 ==========================  ===  ================================================
 clk                         in   core clock
-rst_n                       in   synchronous reset, registered in the top
+rst_n                       in   synchronous reset, registered in the top and again in the bank
 req_valid                   in   one request this cycle
 req_fill                    in   1: fill, 0: lookup
 req_set[4:0]                in   set

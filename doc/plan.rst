@@ -78,8 +78,20 @@ Filter size
 -----------
 
 ``FILTER_ENTRIES`` is a package constant, planned at 12 and legal from 8 to
-16. The first synthesis sets it to the value that comes nearest to 22,000
-cells a bank.
+16. The first synthesis of the bank (the flow's Yosys step, LVT at SS, clock
+gates and SRAMs as instances) gave:
+
+==============  ======  ==========  ===================
+entries         cells   area (um2)  run
+==============  ======  ==========  ===================
+12              17,155  3,965       bank-synth-fe12
+16              20,233  4,440       bank-synth-fe16
+==============  ======  ==========  ===================
+
+Size grows with the entries, so 16 comes nearest to the planned 22,000 cells
+and we set ``FILTER_ENTRIES`` to 16. Throughput is unchanged. The bank is
+still about 8% under the plan at synthesis; buffering, hold buffers and
+repair add to it in placement. A page index of 4 bits covers 16 entries.
 
 Floorplan
 ---------
