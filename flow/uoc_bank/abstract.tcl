@@ -1,0 +1,88 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# CONSTRAINTS
+# The flow's constraints, scan paths included, without the input drivers,
+# since the model would count the clock input's BUFx4 into every arc.
+set ::uoc_view 1
+read_sdc constraints/uoc_bank_common.sdc
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+# TIMING VIEW
+# One corner a session (CORNERS names it), and the LEF with the slow one.
+set corner $::env(CORNERS)
+set out $::env(BANK_ABSTRACT)
+file mkdir $out
+write_timing_model -library_name uoc_bank_$corner -cell_name uoc_bank $out/uoc_bank_$corner.lib
+puts "abstract: wrote $out/uoc_bank_$corner.lib"
+if {$corner eq "slow"} {
+  # LEF
+  # The abstract blocks M1 to M6 over the whole bank except where the top may
+  # route: the reserved M6 bands (with one spacing of margin, as the bank's own
+  # blockage leaves it) and the strip of M5 at the pin edge below the pins' top.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set spacing [$m6 getSpacing]
+  set open {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] == $m6} {
+      lappend open [list [expr {[$box yMin] - $spacing}] [expr {[$box yMax] + $spacing}]]
+    }
+  }
+  set open [lsort -integer -index 0 $open]
+  set pin_top 0
+  foreach term [$block getBTerms] {
+    foreach bpin [$term getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M5"} {
+          set pin_top [expr {max($pin_top, [$box yMax])}]
+        }
+      }
+    }
+  }
+
+  proc um {value} {
+    return [format %.3f [expr {double($value) / $::dbu}]]
+  }
+  set x0 [um [$die xMin]]
+  set x1 [um [$die xMax]]
+  set obs "  OBS\n"
+  foreach layer {M1 M2 M3 M4} {
+    append obs "    LAYER $layer ;\n      RECT $x0 [um [$die yMin]] $x1 [um [$die yMax]] ;\n"
+  }
+  append obs "    LAYER M5 ;\n      RECT $x0 [um $pin_top] $x1 [um [$die yMax]] ;\n"
+  append obs "    LAYER M6 ;\n"
+  set bottom [$die yMin]
+  foreach band $open {
+    lassign $band band_bottom band_top
+    if {$band_bottom > $bottom} {
+      append obs "      RECT $x0 [um $bottom] $x1 [um $band_bottom] ;\n"
+    }
+    set bottom [expr {max($bottom, $band_top)}]
+  }
+  if {$bottom < [$die yMax]} {
+    append obs "      RECT $x0 [um $bottom] $x1 [um [$die yMax]] ;\n"
+  }
+  append obs "  END\n"
+
+  set raw $out/uoc_bank.raw.lef
+  write_abstract_lef -bloat_occupied_layers $raw
+  set in [open $raw]
+  set text [read $in]
+  close $in
+  file delete $raw
+  if {![regsub {\n  OBS\n.*?\n  END\n} $text "\n$obs" text]} {
+    error "abstract: no OBS section in the written LEF"
+  }
+  set lef [open $out/uoc_bank.lef w]
+  puts -nonewline $lef $text
+  close $lef
+  puts "abstract: wrote $out/uoc_bank.lef, M6 open in [llength $open] bands"
+}
