@@ -196,7 +196,9 @@ A fill is dropped, with no effect on the bank, when:
 * its page is pending in the bank's filter;
 * its page needs a new filter entry and every entry is taken. The bank then
   starts a sweep of its oldest entry that is not already pending (oldest by
-  allocation) and a flush with ``flush_snoop`` follows;
+  allocation) and a flush with ``flush_snoop`` follows. If every entry is
+  already pending, nothing else happens, because those sweeps free entries
+  and their hits have raised flushes already;
 * the cache is disabled, or every way is disabled.
 
 The fill source must not deliver a line decoded before a store or snoop that
@@ -457,7 +459,9 @@ edge      register or memory
 *g*\ +3   response register
 ========  =============================================================
 
-``rsp_*`` is valid in cycle *g*\ +4. A store on the pins in cycle *t* is
+``rsp_*`` is valid in cycle *g*\ +4. ``cfg_invalidate`` on the pins in cycle
+*c* clears the tables at edge *c*\ +1, and a fill on the request pins in cycle
+*c* writes after the clear. A store on the pins in cycle *t* is
 registered at edge *t*, compared in cycle *t*\ +1 and gives ``hit_*`` in cycle
 *t*\ +2. In the top, the request pins are driven from the port buffers through
 the arbiter, and ``rsp_*`` goes through the crossbar to the output register.

@@ -1,0 +1,37 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+NUM_CORES ?= 8
+SIGNOFF_CORES ?= 8
+
+include $(wildcard mk/*.mk)
+
+.PHONY: ci bench mutants early checks signoff-bank signoff-top signoff
+
+# FUNCTION
+bench:
+	signoff run signoff/uoc_top.toml --only lock,design,bench --out build/signoff/uoc_top.bench -j $(SIGNOFF_CORES)
+	signoff run signoff/uoc_bank.toml --only lock,design,bench --out build/signoff/uoc_bank.bench -j $(SIGNOFF_CORES)
+
+mutants:
+	signoff run signoff/uoc_top.toml --only coverage,mutants --out build/signoff/uoc_top.mutants -j $(SIGNOFF_CORES)
+
+# EARLY CONSTRAINT CHECKS
+early: bank-place top-synth
+	signoff run signoff/uoc_bank.toml --early build/uoc_bank/results/asap7/uoc_bank/base/3_3_place_gp.odb --out build/signoff/uoc_bank.early -j $(SIGNOFF_CORES)
+	signoff run signoff/uoc_top.toml --early build/uoc_top/results/asap7/uoc_top/base/1_2_yosys.v --out build/signoff/uoc_top.early -j $(SIGNOFF_CORES)
+
+# OWN CHECKS
+checks: bank-place
+	scripts/four_state_reset.sh
+	$(MAKE) check-floorplan
+
+ci: bench mutants early checks
+
+signoff-bank:
+	signoff run signoff/uoc_bank.toml -j $(SIGNOFF_CORES)
+
+signoff-top: signoff-bank
+	signoff run signoff/uoc_top.toml -j $(SIGNOFF_CORES)
+
+signoff: signoff-top
