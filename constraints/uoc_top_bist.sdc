@@ -1,0 +1,2 @@
+set ::uoc_mode bist
+source constraints/uoc_top_common.sdc

@@ -1,0 +1,111 @@
+# BANK SUPPLY STACKS
+# pdngen joins only crossing shapes, and each bank's M6 supply straps run
+# under the top's M8 straps of the same net (geometry.tcl sets the spine for
+# that). Every bank strap is joined to its M8 strap by single-cut V6 and V7
+# stacks, two rows on one M7 track, on every 24th M7 track. The stacks then
+# take one M7 track in 24 from the top's routes over the banks, and the same
+# tracks in both rows.
+set tech [ord::get_db_tech]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set via67 [$tech findVia VIA67]
+set via78 [$tech findVia VIA78]
+set m6 [$tech findLayer M6]
+set m7 [$tech findLayer M7]
+set m8 [$tech findLayer M8]
+lassign [[$block findTrackGrid $m7] getGridPatternX 0] m7_origin m7_count m7_step
+set stack_step [expr {24 * $m7_step}]
+set row_offset [expr {round(0.057 * $dbu)}]
+set pad_half_length [expr {round(0.090 * $dbu)}]
+set pad_half_width [expr {[$m7 getWidth] / 2}]
+set edge_clearance [expr {round(1.0 * $dbu)}]
+
+# M8 straps of each supply net
+foreach name {VDD VSS} {
+  set straps($name) {}
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] == $m8} {
+        lappend straps($name) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+
+proc covered_by {straps x y margin} {
+  foreach strap $straps {
+    lassign $strap x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y - $margin >= $y0 && $y + $margin <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set bare {}
+set total 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "uoc_bank"} {
+    continue
+  }
+  set origin [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX}} {
+    utl::error FLW 833 "Bank [$inst getName] is $orient; only R0 and MX are expected."
+  }
+  foreach mterm [[$inst getMaster] getMTerms] {
+    set name [$mterm getName]
+    if {$name ni {VDD VSS}} {
+      continue
+    }
+    set net [$block findNet $name]
+    set swire [lindex [$net getSWires] 0]
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        # The abstract also lists a short stub at the end of each strap.
+        if {[$geometry getTechLayer] != $m6 || [$geometry xMax] - [$geometry xMin] < 4 * $edge_clearance} {
+          continue
+        }
+        set local_y [expr {([$geometry yMin] + [$geometry yMax]) / 2}]
+        if {$orient eq "MX"} {
+          set y [expr {[$origin yMax] - $local_y}]
+        } else {
+          set y [expr {[$origin yMin] + $local_y}]
+        }
+        set x_min [expr {[$origin xMin] + [$geometry xMin]}]
+        set x_max [expr {[$origin xMin] + [$geometry xMax]}]
+        set first [expr {$m7_origin + 12 * $m7_step}]
+        set start [expr {$x_min + $edge_clearance}]
+        set x [expr {$first + int(ceil(double($start - $first) / $stack_step)) * $stack_step}]
+        set stacks 0
+        for {} {$x <= $x_max - $edge_clearance} {incr x $stack_step} {
+          if {![covered_by $straps($name) $x $y $pad_half_length]} {
+            continue
+          }
+          foreach row [list [expr {$y - $row_offset}] [expr {$y + $row_offset}]] {
+            odb::dbSBox_create $swire $via67 $x $row STRIPE
+            odb::dbSBox_create $swire $via78 $x $row STRIPE
+          }
+          odb::dbSBox_create $swire $m7 \
+            [expr {$x - $pad_half_width}] [expr {$y - $pad_half_length}] \
+            [expr {$x + $pad_half_width}] [expr {$y + $pad_half_length}] STRIPE
+          incr stacks
+        }
+        if {$stacks == 0} {
+          lappend bare "[$inst getName]/$name at y [ord::dbu_to_microns $y]"
+        }
+        incr total $stacks
+      }
+    }
+  }
+}
+utl::info FLW 831 "Bank supply stacks: $total."
+if {[llength $bare]} {
+  utl::error FLW 832 "Bank supply straps without an M8 strap of their net above: [lrange $bare 0 4]"
+}
+
+# SUPPLY CHECK
+# Every instance's supply pins reach the mesh, the banks' too.
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning -error_file $::env(REPORTS_DIR)/2_pdn_$net.rpt
+}

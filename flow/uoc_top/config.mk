@@ -1,0 +1,70 @@
+export PLATFORM = asap7
+export DESIGN_NAME = uoc_top
+export DESIGN_NICKNAME = uoc_top
+
+TOP_FLOW_DIR = flow/uoc_top
+BANK_VIEWS = build/uoc_bank/abstract
+
+# SYNTHESIS
+# The bank is a hardened black box. Its RTL stays in the file list so that the
+# netlist does not depend on whether the abstract exists yet.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = rtl/uoc_pkg.sv \
+                       $(filter-out rtl/uoc_pkg.sv,$(sort $(wildcard rtl/uoc_*.sv)))
+export SYNTH_BLACKBOXES = uoc_bank
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW_DIR)/synth_bank.tcl
+export SDC_FILE = constraints/uoc_top_common.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+
+# BANK VIEWS
+# The abstract appears once the bank is placed. Until then only synthesis runs,
+# which never reads the bank's Liberty: the black box stands in for it. The
+# SRAM views only let the frontend resolve the bank's RTL.
+BANK_LEF = $(BANK_VIEWS)/uoc_bank.lef
+BANK_SLOW_LIB = $(BANK_VIEWS)/uoc_bank_slow.lib
+BANK_FAST_LIB = $(BANK_VIEWS)/uoc_bank_fast.lib
+export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_32x46.lib \
+                         $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
+ifneq ($(wildcard $(BANK_LEF)),)
+export ADDITIONAL_LEFS = $(BANK_LEF)
+endif
+
+# CORNERS
+# Setup is repaired at SS 0.63 V 100 C, and hold is read at FF as well.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(wildcard $(BANK_SLOW_LIB))
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(BANK_FAST_LIB))
+
+# FLOORPLAN
+# The die follows from the bank outline (geometry.tcl). Standard-cell rows fill
+# the whole core, the ring too, where the port buffers sit.
+ifneq ($(wildcard $(BANK_LEF)),)
+export DIE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl $(BANK_LEF) die)
+export CORE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl $(BANK_LEF) core)
+endif
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/place_banks.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/bank_supply.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
+
+# ROUTING LAYERS
+# Signals use M1 to M7. M8 and M9 carry the supply mesh only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+# The banks leave only M7 and the M6 bands over two thirds of the die. The
+# placer's congestion estimate spreads every net over its bounding box, so it
+# reads half of the tiles as overflowing wherever the cells sit, and inflating
+# cells only stalls it. Global routing judges routability instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_chains.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/repair_placed.tcl

@@ -1,0 +1,80 @@
+source flow/uoc_top/geometry.tcl
+
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set outline [top_bank_outline]
+set period [dict get $outline supply_period]
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+
+# Lowest offset of a strap of the given width centred on centre + k * period
+proc strap_offset {centre width period} {
+  set offset [expr {fmod($centre - $width / 2, $period)}]
+  if {$offset < 0} {
+    set offset [expr {$offset + $period}]
+  }
+  return [expr {round($offset * 1000.0) / 1000.0}]
+}
+
+# MESH
+# M8 and M9 straps are 2 um wide, the layers' maximum, and VDD and VSS
+# alternate every half period of the banks' M6 supply straps (3.072 um), which
+# leaves 1.072 um between them against the deck's 1 um for long wires. Each
+# net then covers a third of each layer, the most that this spacing allows,
+# with eight straps of each net inside every 50 um bump pitch.
+set mesh_width 2.0
+set mesh_spacing [expr {$period / 2 - $mesh_width}]
+set m8_offset [strap_offset [dict get $outline vdd_centre] $mesh_width $period]
+set m9_offset [strap_offset [expr {$die_width / 2 - $period / 4}] $mesh_width $period]
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+
+# Followpins everywhere outside the banks
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+
+# M5 pairs one 112-track pitch (5.376 um) apart, centred on tracks. The banks
+# cut them, so they stand in the spine, the channels and the ring, where they
+# take the followpins up to the mesh.
+set m5_width 0.120
+set m5_pitch 5.376
+set m5_spacing [expr {0.192 - $m5_width}]
+add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+  -offset [expr {0.012 + 28 * 0.048 - $m5_width / 2}]
+
+# M6 in the spine only, each strap under an M8 strap of its own net
+set m6_width 0.288
+set spine_low [expr {[dict get $outline spine_low] + 2.0}]
+set spine_high [expr {[dict get $outline spine_high] - 2.0}]
+set m6_straps 0
+set m6_first ""
+for {set centre [dict get $outline vdd_centre]} {$centre > $spine_low} {set centre [expr {$centre - $period / 2}]} {
+  if {$centre + $m6_width / 2 < $spine_high} {
+    set m6_first $centre
+    incr m6_straps
+  }
+}
+if {$m6_first eq "" || $m6_straps < 2} {
+  utl::error FLW 821 "The spine has room for $m6_straps M6 straps."
+}
+set m6_starts [expr {abs(round(([dict get $outline vdd_centre] - $m6_first) / ($period / 2))) % 2 ? "GROUND" : "POWER"}]
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing [expr {$period / 2 - $m6_width}] \
+  -pitch $period -offset [expr {$m6_first - $m6_width / 2}] -starts_with $m6_starts \
+  -number_of_straps $m6_straps
+
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $period \
+  -offset $m8_offset -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $period \
+  -offset $m9_offset -starts_with POWER
+
+# The cut pitches keep the deck's via spacing above M5 (V6 and V7 45 nm,
+# V8 57 nm), which pdngen's default arrays break.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

@@ -1,0 +1,63 @@
+FLOW_HOME ?= /opt/orfs/flow
+
+TOP_CONFIG = flow/uoc_top/config.mk
+TOP_WORK = build/uoc_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/uoc_top/base
+TOP_BANK_VIEWS = build/uoc_bank/abstract
+
+# Flow runs use four threads.
+TOP_CORES = 4
+
+# The platform sets DONT_USE_CELLS itself, so the lists go on the command
+# line. Both keep the platform's bar on x1p and xp cells and add DFFHQx4,
+# which has no scan twin. Synthesis also bars SLVT, which only repair may use,
+# and the ICG and SDF cells that the RTL instantiates or the scan swap brings.
+# From the floorplan on they are free, so that repair can size them.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+TOP_SYNTH_DONT_USE = $(TOP_DONT_USE) SDF* ICG* *_ASAP7_75t_SL
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_HOME=$(FLOW_HOME) \
+	NUM_CORES=$(TOP_CORES)
+TOP_FLOW = $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+.PHONY: top-synth top-floorplan top-place top-placed top-bumps check-top-floorplan top-bank-views
+
+# Synthesis needs no bank views: the bank is a black box.
+top-synth:
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' clean_synth
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' $(TOP_RESULTS)/1_2_yosys.v
+
+$(TOP_RESULTS)/1_2_yosys.v:
+	$(MAKE) top-synth
+
+# Everything from the floorplan on places the bank's abstract.
+top-bank-views:
+	@for view in uoc_bank.lef uoc_bank_slow.lib uoc_bank_fast.lib; do \
+	  test -f $(TOP_BANK_VIEWS)/$$view || \
+	    { echo "uoc_top: $(TOP_BANK_VIEWS)/$$view is missing; build the bank's abstract first"; exit 1; }; \
+	done
+
+# Each stage starts from the database that the stage before it saved, and
+# builds that one first only when it is missing.
+top-floorplan: top-bank-views | $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_FLOW) do-1_synth do-floorplan
+
+$(TOP_RESULTS)/2_floorplan.odb:
+	$(MAKE) top-floorplan
+
+top-place: top-bank-views | $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TOP_RESULTS)/3_3_place_gp.odb:
+	$(MAKE) top-place
+
+top-placed: top-bank-views | $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# The bump feed points for sign-off's IR analysis, from the floorplan's M9 straps
+top-bumps: | $(TOP_RESULTS)/2_floorplan.odb
+	openroad -no_init -no_splash -exit flow/uoc_top/write_bumps.tcl
+
+check-top-floorplan: | $(TOP_RESULTS)/2_floorplan.odb
+	openroad -no_init -no_splash -exit scripts/check_top_floorplan.tcl
