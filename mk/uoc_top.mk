@@ -29,7 +29,7 @@ top-synth:
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' $(TOP_RESULTS)/1_2_yosys.v
 
 $(TOP_RESULTS)/1_2_yosys.v:
-	$(MAKE) top-synth
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-synth
 
 # Everything from the floorplan on places the bank's abstract.
 top-bank-views:
@@ -44,13 +44,13 @@ top-floorplan: top-bank-views | $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_FLOW) do-1_synth do-floorplan
 
 $(TOP_RESULTS)/2_floorplan.odb:
-	$(MAKE) top-floorplan
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-floorplan
 
 top-place: top-bank-views | $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(TOP_RESULTS)/3_3_place_gp.odb:
-	$(MAKE) top-place
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-place
 
 top-placed: top-bank-views | $(TOP_RESULTS)/3_3_place_gp.odb
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc

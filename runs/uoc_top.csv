@@ -1,8 +1,11 @@
 run,date,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell area um2,cells,notes
 top-01,2026-12-20,synthesis,,,,,,1480.8,10831,"bank a black box; LVT only; early sign-off of the netlist passes sdc, constrained and exceptions in func, shift and bist"
 top-02,2026-12-20,floorplan,,,,,,,,"dry run on a trial LEF of the bank made from the planned outline (not kept); bottom followpin left the die, core inset one row; pdngen drops M8 over a macro that it stacks to, bank straps joined by own V6/V7 stacks"
-top-03,2026-12-20,global placement (stopped),,,,0.39,,,,"first run on the bank abstract (117.456 x 78.304 um); floorplan check passes; routability-driven placement read 48% of tiles overflowing and was stopped after 396 s"
-top-04,2026-12-20,placed (detailed placement and repair),-0.176,-80.69,-0.0002,0.10,,2150.1,15873,"flow SDC left test_mode free: worst path test_mode to the outputs through the reset bypass; read in func mode the worst is -0.096 (TNS -11.07) with all 522 misses in the fill port; SLVT 1.7%"
-top-05,2026-12-20,global placement,,,,0.10,,,,"fill port held in a region at the west end of the spine; detailed placement failed its region check (32 cells 3 nm over a region edge that was off the site grid)"
-top-06,2026-12-20,placed (detailed placement and repair),0.110,0.000,-0.0001,0.10,,2101.4,15294,"fill port region on whole sites and rows; func SDC in the flow; worst path reset synchronizer to dec1_ops through the output gate; SLVT 0%; floorplan check passes; early sign-off passes lock, placement, constrained, exceptions"
-top-07,2026-12-20,placed (detailed placement and repair),0.004,0.000,-0.0004,0.10,,2091.7,15204,"RTL of 05:44; flow SDC leaves scan_en free so repair buffers its 2,000 loads, and its tree is the flow's worst path; func +0.142, shift +0.952, bist +0.142 at SS; SLVT 4 cells"
+top-03,2026-12-20,global placement (stopped),,,,,,,,first run on the bank abstract (117.456 x 78.304 um); floorplan check passes; routability-driven placement read 48% of tiles overflowing and was stopped after 396 s
+top-04,2026-12-20,placed (detailed placement and repair),-0.176,-80.69,-0.0002,,,2150.1,15873,flow SDC left test_mode free: worst path test_mode to the outputs through the reset bypass; read in func mode the worst is -0.096 (TNS -11.07) with all 522 misses in the fill port; SLVT 1.7%
+top-05,2026-12-20,global placement,,,,,,,,fill port held in a region at the west end of the spine; detailed placement failed its region check (32 cells 3 nm over a region edge that was off the site grid)
+top-06,2026-12-20,placed (detailed placement and repair),0.110,0.000,-0.0001,238637,,2101.4,15294,"fill port region on whole sites and rows; func SDC in the flow; worst path reset synchronizer to dec1_ops through the output gate; SLVT 0%; floorplan check passes; early sign-off passes lock, placement, constrained, exceptions; trial global route overflow 238637 (crossbar return at the spine centre)"
+top-07,2026-12-20,placed (detailed placement and repair),0.004,0.000,-0.0004,242301,,2091.7,15204,"RTL of 05:44; flow SDC leaves scan_en free so repair buffers its 2,000 loads, and its tree is the flow's worst path; func +0.142, shift +0.952, bist +0.142 at SS; SLVT 4 cells; trial global route overflow 242301"
+top-08,2026-12-20,global placement (trial),,,,257369,,,,trial RTL copy (not kept): crossbar reduced by floorplan column with kept hierarchy and regions; centre crossing 2082 to 1601 nets; trial route overflow 242301 to 257369 (M7 rose); detailed placement stopped on overlapping regions
+top-09,2026-12-20,global placement (trial),,,,80588,,,,trials from top-07: placement density 0.35 leaves trial route overflow at 242786; spine 38.880 um (die 509.760 x 205.472) cuts it to 80588
+top-10,2026-12-20,placed (detailed placement and repair),0.004,0.000,-0.0004,,,2091.7,15204,"clean rebuild of top-07 from an empty build folder with make -f mk/uoc_top.mk top-placed in 1005 s; identical figures; func +0.142, shift +0.952, bist +0.142 at SS; floorplan check passes on the floorplan and the placed database"

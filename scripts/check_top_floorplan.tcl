@@ -1,5 +1,5 @@
-# Usage: openroad -no_init -exit scripts/check_top_floorplan.tcl
-# TOP_ODB names the database (default: the floorplan), TOP_CONFIG the flow settings.
+# DATABASE AND SETTINGS
+# TOP_ODB and TOP_CONFIG name others than the floorplan and the flow's config.
 set odb_file build/uoc_top/results/asap7/uoc_top/base/2_floorplan.odb
 if {[info exists ::env(TOP_ODB)]} {
   set odb_file $::env(TOP_ODB)

@@ -1,6 +1,7 @@
-# Usage: tclsh outline.tcl BANK_LEF die|core; prints DIE_AREA or CORE_AREA.
 source [file join [file dirname [info script]] geometry.tcl]
 
+# BANK OUTLINE
+# Arguments: the bank's LEF, then die or core for DIE_AREA or CORE_AREA.
 set lef [open [lindex $argv 0]]
 set text [read $lef]
 close $lef

@@ -1,6 +1,5 @@
-# Usage: openroad -no_init -exit flow/uoc_top/write_bumps.tcl
-# Writes flow/uoc_top/bumps.toml from the floorplan's M9 straps (TOP_ODB
-# overrides the database).
+# FLOORPLAN
+# TOP_ODB names another database than the floorplan.
 set odb_file build/uoc_top/results/asap7/uoc_top/base/2_floorplan.odb
 if {[info exists ::env(TOP_ODB)]} {
   set odb_file $::env(TOP_ODB)
