@@ -26,7 +26,8 @@ First review
      - Each way's page index is kept in flops beside its valid bit. The sweep
        walks those flops and never takes the tag slot. A way of a pending page
        counts as a miss.
-     - test=virus (lookups, fills and sweeps in every bank in one window)
+     - bench test=virus (lookups, fills and sweeps in every bank in each
+       64-cycle window) and test=sweep (a pending page misses during the walk)
    * - R2
      - A fill waiting in the top or in the bank while a store to its line
        retires writes stale operations later.
@@ -34,7 +35,8 @@ First review
      - Stores and the snoop are compared every cycle with the fill buffer and
        with the bank's fill stage on page and line. A matching fill is
        dropped, and so is a fill of a pending page.
-     - bench store-against-fill cases, bank pipeline model
+     - bench test=fills (a store at each cycle from acceptance to after the
+       tag write), both Murphi models
    * - R3
      - Two fills of one line fill two ways, and a one-hot-to-binary encoder
        returns the data of a third way.
@@ -42,52 +44,53 @@ First review
      - The hit way is chosen by a fixed-priority select, so a line held twice
        returns the lower way. S5 later removed the set read that avoided the
        second copy.
-     - bench duplicate-fill case
+     - bench test=fills (two fills of one line, then a sweep)
    * - R4
      - The MBIST run toggle starts a run after a core reset or a TAP reset.
      - serious
      - The run request is a level, cleared by trst_n. The clk side starts only
        on a rising synchronized level, after it has seen the level low since
        its own reset.
-     - bench MBIST run, resets after a finished run
+     - bench test=mbist (rst_n alone and trst_n alone after a finished run)
    * - R5
      - MBIST runs under traffic and leaves valid lines of March data.
      - serious
      - A run is treated as a reset of the cache logic. Ready is low until
        done, and the valid bits, pseudo-LRU, page-index flops and filter
        entries are cleared when done rises.
-     - bench MBIST run in mid-traffic
+     - bench test=mbist (runs started in mid-traffic, no hit until refilled)
    * - R6
      - A core reset between a filter hit and its flush loses the flush.
      - serious
      - The first cycle after a core reset carries a flush with flush_snoop.
-     - bench reset run
+     - bench test=reset (rst_n in each cycle from the store to its flush)
    * - R7
      - A lookup accepted in the flush cycle is answered, and its operations
        are taken for the restart.
      - serious
      - Lookups accepted up to and including the flush cycle get no response.
-     - bench flush run
+     - bench test=flush (lookups in the cycles around flush_valid)
    * - R8
      - One M9 strap per bump drops about 29 mV at the top against a share of
        about 11 mV.
      - serious
      - M8 and M9 are dense meshes, several straps a net in each bump pitch,
        and each bump lands on every strap of its net under its pad.
-     - signoff ir at the top with the bumps as sources
+     - signoff ir at the top with the bumps as sources (not run yet: the top
+       is not routed)
    * - R9
      - SRAM inputs driven straight from flops miss hold at FF by a few ps.
      - minor
      - The bank's area carries one hold buffer per SRAM input, with room
        beside each SRAM pin edge.
-     - signoff timing of the bank at FF
+     - signoff timing of the routed bank at FF (+3.0 ps, run bank-18)
    * - R10
      - A 5 um ring and 10 um channels are not whole track pitches, so bank
        pins land off the top's tracks.
      - minor
      - Ring, channels and spine are whole multiples of the track pitches
        (4.992 um and 9.984 um).
-     - top floorplan check in CI
+     - the top's floorplan check (bank origins and pins on the track grid)
 
 Second review
 -------------
@@ -109,21 +112,22 @@ Second review
      - serious
      - A capacity eviction, an invalidate-all and the end of an MBIST run each
        raise one flush with flush_snoop, as the end of a reset does.
-     - bench eviction and invalidate-all cases
+     - bench test=fills (eviction), test=config (invalidate-all), test=mbist
+       (end of run), and the message model
    * - S2
      - A line whose last instruction crosses its 64-byte window is covered by
        one mask bit only, so a store to the next window misses it.
      - serious
      - Every instruction byte behind a fill lies in the 64-byte window of its
        address. The decoders end a line at the window boundary.
-     - bench assertion on every fill it sends
+     - a bench assertion on every fill of every run
    * - S3
      - A redirect in the flush cycle keeps its lookup, which belongs to the
        path that the flush removes.
      - serious
      - The flush takes precedence. A lookup accepted with redirect_valid in a
        flush cycle is dropped.
-     - bench flush run, flush and redirect in one cycle
+     - bench test=flush (flush and redirect in one cycle), the message model
    * - S4
      - A fill or lookup stalled behind low ready can go stale, and the plan
        did not say whether it may be withdrawn.
@@ -131,7 +135,7 @@ Second review
      - Requests may change or be withdrawn while ready is low. A fetch source
        stops old-stream lookups once it sees flush_valid, and a fill source
        withdraws a waiting fill on a store to its line.
-     - bench source rules (assertions on its own stimulus)
+     - bench assertions on its own stimulus in every run
    * - S5
      - Fills of consecutive lines of one page go to one bank and take two
        grants each, so the fill port runs at half rate.
@@ -139,4 +143,4 @@ Second review
      - A fill takes one grant and writes without reading the set. A second
        copy of a line is allowed. The fixed-priority select returns one copy
        and a sweep clears both by page index.
-     - bench sequential-fill case
+     - bench test=fills (consecutive lines of one page, 1.000 fills a cycle)

@@ -99,10 +99,17 @@ Floorplan
 Bank
 ~~~~
 
-The bank is a 3:2 rectangle at 52% starting utilization. The plan estimate is
+The bank is a 3:2 rectangle at 52% starting utilization. The plan estimate was
 3,350 um2 of cells and 1,717 um2 of SRAM (four 16.72 x 21.6 um and four
-6.08 x 11.2 um), which gives a core of about 9,700 um2, or 120.5 x 80.5 um.
-The first synthesis replaces the estimate.
+6.08 x 11.2 um), a core of about 9,700 um2, or 120.5 x 80.5 um.
+
+The synthesis with 16 filter entries (run bank-07) replaces the estimate. Its
+cells take 3,065.1 um2 with every flop counted at the area of its scan twin,
+and the SRAMs 1,717.0 um2 by their LEF outlines. At 52% that needs 9,196 um2,
+or 117.45 x 78.30 um at 3:2. The outline is 117.456 um (2,447 M5 pitches) by
+78.304 um (0.032 um plus 1,223 M6 pitches, so the M6 tracks stay on the grid
+in the mirrored row). The core keeps one row clear at the top and bottom
+edges, which leaves 288 rows and 52.4% at the start (run bank-12).
 
 The pin edge is the bottom edge of the bank, which faces the spine. The SRAMs
 stand in two columns against the left and right edges with their pins facing
@@ -112,25 +119,34 @@ feeds the way compare and the data address at the shortest distance. The port
 registers line the pin edge, and the filter sits in the middle near the pin
 edge.
 
-The bank has about 810 signal pins, all on the pin edge on M5. The edge holds
-2,510 M5 tracks, so two tracks between pins leave 1,255 sites.
+The bank has 734 signal pins, all on the pin edge on M5. The edge holds 2,447
+M5 tracks, so two tracks between pins leave 1,223 sites.
 
 One third of the M6 tracks over the bank are reserved for top routes, as
-horizontal bands at a fixed pitch. They carry no bank shapes and stay open in
-the bank's abstract.
+horizontal bands of 16 tracks every 48 (3.072 um). The 26 bands hold 34.0% of
+the M6 tracks, carry no bank shapes and stay open in the bank's abstract. The
+bank's M6 supply straps, which are its supply pins, lie between them.
 
 Top
 ~~~
 
-The top places two rows of four banks on a central spine 24 um high. The north
-row stands R0 and the south row MX, so every pin edge faces the spine. With
-channels of 9.984 um between banks and a ring of 4.992 um at the die edge
-(whole multiples of the 0.048 um M5 and 0.064 um M6 pitches), the die is
+The top places two rows of four banks on a central spine. The north row
+stands R0 and the south row MX, so every pin edge faces the spine. Channels
+between banks are 9.984 um and the ring at the die edge 4.992 um, whole
+multiples of the 0.048 um M5 and 0.064 um M7 pitches, so every bank origin and
+pin lands on the top's tracks.
 
-* width: 4 x 120.5 + 3 x 9.984 + 2 x 4.992 = 521.9 um,
-* height: 2 x 80.5 + 24 + 2 x 4.992 = 195.0 um,
+The plan's spine was 24 um. The mirrored row keeps its M6 tracks on the
+top's grid only when the spine is an odd multiple of 0.032 um, and one M8 mesh
+lands on the supply straps of both rows only when the spine plus twice the
+first VDD strap's height (5.136 um) is a whole strap period (6.144 um). The
+first height from 24 um that meets both is 26.592 um. With the measured bank
+the die is
 
-or about 102,000 um2. The lookup ports, arbiter, crossbar registers and flush
+* width: 2 x 4.992 + 4 x 117.456 + 3 x 9.984 = 509.760 um,
+* height: 2 x 4.992 + 2 x 78.304 + 26.592 = 193.184 um,
+
+or about 98,500 um2 (run top-07). The lookup ports, arbiter, crossbar registers and flush
 sequencer sit at the spine centre, the fill buffer at the west end, and the
 store and snoop registers and the test access port at the east end.
 
@@ -141,6 +157,15 @@ south ports reach the spine through the channels and over the banks on M7.
 
 Ports sit on the edges that their data flow calls for: fetch, redirect and
 flush north, fill west, store, snoop and test east, and decoded output south.
+
+The placed top does not route yet. A trial global route of run top-07
+overflows by about 242,000 track units at the spine centre, where 2,080 nets
+cross the die's middle, most of them response bits on their way to the
+crossbar registers. A crossbar reduced column by column spread the crossing
+but left the overflow as it was (run top-08), and a 38.88 um spine cut it by
+two thirds (run top-09). A taller spine and a column-ordered crossbar change
+the architecture, so they go through the design review before they are
+built.
 
 Layers
 ~~~~~~
@@ -229,6 +254,19 @@ top    M1 and M2 in the spine, channels and ring, M5 and M6 in the       1.6% a 
 The limit is 3% of static drop at 1.25 times the virus workload's power. Drop
 is linear in current, so that is 2.4% at the measured power, shared out as
 0.8% in the bank and 1.6% at the top because the drops of the levels add.
+
+At the top, the deck's 1 um spacing for long wires on M8 and M9 caps each net
+at about 33% of the layer rather than 40%: 2 um straps, VDD and VSS alternating
+every 3.072 um, eight straps a net in each bump pitch. The M8 straps lie over
+the banks' M6 supply straps and are joined to them by single-cut V6 and V7
+stacks on every 24th M7 track, so M7 carries vias only. M5 straps also run in
+the channels and the ring, because the followpins there need a vertical layer
+to reach the mesh.
+
+The first sign-off of the routed bank (run bank-18) reads 2.08% of static drop
+on VDD and 1.62% on VSS, worst at the tag SRAMs, against the bank's 0.8%. The
+bank's straps beside the SRAM columns are too sparse, which is the risk that
+the requirements name.
 
 The estimate at TT is 16.8 mW of SRAM and about 8 mW of cells a bank and about
 20 mW at the top, about 220 mW in all, or 2.2 W/mm2 with 8.3 W/mm2 over each
