@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 8
 
 include $(wildcard mk/*.mk)
 
-.PHONY: ci bench mutants early checks signoff-bank signoff-top signoff
+.PHONY: ci bench mutants early checks own-checks-bank signoff-bank signoff-top signoff
 
 # FUNCTION
 bench:
@@ -28,8 +28,12 @@ checks: bank-place
 
 ci: bench mutants early checks
 
-signoff-bank:
+own-checks-bank: bank-final
+	$(MAKE) scan-shift-bank vt-mix-bank bank-skew
+
+signoff-bank: bank-final bank-abstract
 	signoff run signoff/uoc_bank.toml -j $(SIGNOFF_CORES)
+	$(MAKE) own-checks-bank
 
 signoff-top: signoff-bank
 	signoff run signoff/uoc_top.toml -j $(SIGNOFF_CORES)
