@@ -29,7 +29,7 @@ checks: bank-place
 ci: bench mutants early checks
 
 own-checks-bank: bank-final
-	$(MAKE) scan-shift-bank vt-mix-bank bank-skew
+	$(MAKE) scan-shift-bank vt-mix-bank bank-skew power-ratio
 
 signoff-bank: bank-final bank-abstract
 	signoff run signoff/uoc_bank.toml -j $(SIGNOFF_CORES)
