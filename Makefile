@@ -17,7 +17,7 @@ mutants:
 	signoff run signoff/uoc_top.toml --only coverage,mutants --out build/signoff/uoc_top.mutants -j $(SIGNOFF_CORES)
 
 # EARLY CONSTRAINT CHECKS
-early: bank-place top-synth
+early: bank-place top-synth bank-sram-power
 	signoff run signoff/uoc_bank.toml --early build/uoc_bank/results/asap7/uoc_bank/base/3_3_place_gp.odb --out build/signoff/uoc_bank.early -j $(SIGNOFF_CORES)
 	signoff run signoff/uoc_top.toml --early build/uoc_top/results/asap7/uoc_top/base/1_2_yosys.v --out build/signoff/uoc_top.early -j $(SIGNOFF_CORES)
 
@@ -31,7 +31,7 @@ ci: bench mutants early checks
 own-checks-bank: bank-final
 	$(MAKE) scan-shift-bank vt-mix-bank bank-skew power-ratio
 
-signoff-bank: bank-final bank-abstract
+signoff-bank: bank-final bank-abstract bank-sram-power
 	signoff run signoff/uoc_bank.toml -j $(SIGNOFF_CORES)
 	$(MAKE) own-checks-bank
 

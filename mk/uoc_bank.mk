@@ -21,7 +21,8 @@ BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(BANK_CORES)
 BANK_FLOW = $(BANK_ORFS) DONT_USE_CELLS='$(BANK_DONT_USE)'
 
-.PHONY: bank-synth bank-floorplan bank-place bank-placed bank-abstract check-floorplan
+.PHONY: bank-synth bank-floorplan bank-place bank-placed bank-cts bank-grt bank-route bank-final \
+	bank-abstract bank-skew bank-image bank-sram-power check-floorplan
 
 # Each stage starts from the database that the stage before it saved, and
 # builds that one first only when it is missing.
@@ -55,15 +56,80 @@ bank-placed: | $(BANK_RESULTS)/3_3_place_gp.odb
 $(BANK_RESULTS)/3_place.odb:
 	$(MAKE) bank-placed
 
+bank-cts: | $(BANK_RESULTS)/3_place.odb
+	$(BANK_FLOW) do-4_1_cts do-4_cts
+
+$(BANK_RESULTS)/4_cts.odb:
+	$(MAKE) bank-cts
+
+bank-grt: | $(BANK_RESULTS)/4_cts.odb
+	$(BANK_FLOW) do-5_1_grt
+
+$(BANK_RESULTS)/5_1_grt.odb:
+	$(MAKE) bank-grt
+
+bank-route: | $(BANK_RESULTS)/5_1_grt.odb
+	$(BANK_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(BANK_RESULTS)/5_route.odb:
+	$(MAKE) bank-route
+
+# The final stage writes 6_final.odb and its DEF before extraction, then the
+# GDS from that DEF.
+bank-final: | $(BANK_RESULTS)/5_route.odb
+	$(BANK_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(BANK_FLOW) do-gds
+
+$(BANK_RESULTS)/6_final.odb:
+	$(MAKE) bank-final
+
+# Spread of the clock arrivals at the registers, one corner a session, from
+# the final database and its extracted parasitics unless SKEW_DB names
+# another database (with SKEW_SPEF, or placement estimates without it).
+SKEW_DB ?= $(BANK_RESULTS)/6_final.odb
+SKEW_SPEF ?= $(if $(filter $(BANK_RESULTS)/6_final.odb,$(SKEW_DB)),$(BANK_RESULTS)/6_final.spef)
+SKEW_LIMIT ?= 80
+bank-skew:
+	@status=0; \
+	for corner in slow typical fast; do \
+	  $(BANK_FLOW) SKEW_DB=$(SKEW_DB) SKEW_SPEF=$(SKEW_SPEF) SKEW_CORNER=$$corner \
+	    SKEW_SDC=constraints/uoc_bank_func.sdc SKEW_LIMIT=$(SKEW_LIMIT) \
+	    RUN_LOG_NAME_STEM=clock_skew_$$corner run RUN_SCRIPT=scripts/clock_skew.tcl | grep "^clock_skew:"; \
+	  grep -q "^clock_skew: PASS" $(BANK_WORK)/logs/asap7/uoc_bank/base/clock_skew_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
 # The floorplan and scan check of CI, on the global placement unless
 # CHECK_DB names another database.
 check-floorplan: | $(BANK_RESULTS)/3_3_place_gp.odb
 	CHECK_DB=$(CHECK_DB) $(BANK_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl
 
-# Views of the placed bank for the top, one corner a session, so that the fast
-# view keeps the fast clock-to-output.
-bank-abstract: | $(BANK_RESULTS)/3_place.odb
-	$(BANK_FLOW) CORNERS=slow BANK_ABSTRACT=$(BANK_ABSTRACT) RUN_LOG_NAME_STEM=abstract_slow \
-		run RUN_SCRIPT=flow/uoc_bank/abstract.tcl
-	$(BANK_FLOW) CORNERS=fast BANK_ABSTRACT=$(BANK_ABSTRACT) RUN_LOG_NAME_STEM=abstract_fast \
-		run RUN_SCRIPT=flow/uoc_bank/abstract.tcl
+# Views of the routed bank for the top, one corner a session, so that the
+# fast view keeps the fast clock-to-output. The LEF comes with the slow view.
+bank-abstract: | $(BANK_RESULTS)/6_final.odb
+	@for corner in slow typical fast; do \
+	  $(BANK_FLOW) CORNERS=$$corner BANK_ABSTRACT=$(BANK_ABSTRACT) RUN_LOG_NAME_STEM=abstract_$$corner \
+	    run RUN_SCRIPT=flow/uoc_bank/abstract.tcl || exit 1; \
+	  grep -q "^abstract: wrote .*uoc_bank_$$corner.lib" $(BANK_WORK)/logs/asap7/uoc_bank/base/abstract_$$corner.log || \
+	    { echo "bank-abstract: no $$corner view"; exit 1; }; \
+	done
+
+# Picture of the routed bank, from the final DEF.
+BANK_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_32x46.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
+bank-image: | $(BANK_RESULTS)/6_final.odb
+	klayout -zz -r scripts/layout_image.py -rd def=$(BANK_RESULTS)/6_final.def \
+		-rd lefs="$(BANK_LEFS)" -rd out=$(BANK_WORK)/uoc_bank_layout.png
+
+# The SRAMs' Liberty views for power and IR, without the kit's internal power
+# tables: sign-off adds the specification's SRAM power to them.
+BANK_SRAM_POWER = $(BANK_WORK)/views
+bank-sram-power:
+	mkdir -p $(BANK_SRAM_POWER)
+	for sram in fakeram_32x46 fakeram7_128x64; do \
+	  python3 scripts/sram_power_lib.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$$sram.lib \
+	    $(BANK_SRAM_POWER)/$$sram.lib || exit 1; \
+	done

@@ -13,3 +13,16 @@ bank-11,2026-12-20,detailed placement and repair,0.001,0.000,-0.007,0,,3079.3,20
 bank-12,2026-12-20,detailed placement and repair,0.078,0.000,-0.007,0,,3064.9,19950,"committed SDC reloaded before the floorplan; scan_en at the clock edge in the flow; func at SS +78.5 ps, +78.4 ps on trial global-route parasitics; SLVT 0; views written"
 bank-13,2026-12-20,global placement,,,,,,,,"clean checkout: make bank-place from an empty build in 6 min 20 s, exit 0; check_floorplan passed; signoff --early with the committed configuration failed sdc for want of [[timing.port]]"
 bank-14,2026-12-20,detailed placement and repair,0.078,0.000,-0.007,,,3064.9,19950,"bank-12 repeated with the final scripts: same figures; check_floorplan passed; signoff --early with the proposed entries: SIGNOFF PARTIAL, all five checks passed"
+bank-15,2026-12-20,clock tree (failed),0.056,0.000,-0.050,,,3250.8,20519,"hold repair stopped at RSZ-0060 after 4324 buffers (margin 20 ps); SRAM clocks hung on leaves overloaded the pin-edge leaf; before repair, func budgets at SS"
+bank-16,2026-12-20,clock tree (failed),,,,,,,,"SRAM clock buffers by insert_buffer stopped with EST-0104 in the flow; now made with odb"
+bank-17,2026-12-20,clock tree and repair,0.060,0.000,0.007,,,3429.3,22949,"SRAMs on own BUFx12 fed from the register tree; hold margin 10 ps; 2422 BUFx2 hold buffers"
+bank-18,2026-12-20,clock tree and repair,0.043,0.000,0.008,,,3360.3,21581,"HB4xp67 freed for hold repair: 1054 hold buffers; 91 SLVT dummy loads from the tree builder"
+bank-19,2026-12-20,clock tree and repair,0.044,0.000,0.008,,,3372.1,21578,"SLVT barred during the tree: 0 SLVT; skew 28.4/24.9/23.6 ps at SS/TT/FF (placement estimates), clock-pin slew 41.1 ps at TT"
+bank-20,2026-12-20,global route,0.036,0.000,0.010,0,,3382.6,21711,"38.5% usage, M2 51.2%; 131 BUFx2 hold buffers on global-route parasitics"
+bank-21,2026-12-20,detailed route,,,,0,2,,,"52 min; 2 M4 spacing markers stuck for 60 iterations at the lowest pin of the upper data SRAMs, which abutted the lower ones"
+bank-22,2026-12-20,trial sign-off of bank-21,0.020,0.000,0.003,0,2,3382.6,21711,"final stage and GDS; signoff --only layout,decks,timing: routing and ir fail (VDD 2.08%, VSS 1.62% against 0.8%), all else passes; slack is sign-off's"
+bank-23,2026-12-20,detailed placement and repair,0.120,0.000,-0.008,,,,19997,"floorplan again: 0.072 um between stacked SRAMs, M5 pairs every 2.688 um, margins 15 ps hold and 20 ps setup; check_floorplan passed"
+bank-24,2026-12-20,clock tree and repair,0.027,0.000,0.011,,,3424.5,22136,"1570 hold buffers (HB4xp67); 0 SLVT"
+bank-25,2026-12-20,global route,0.024,0.000,0.015,0,,3435.2,22283,"M2 54.8%, M5 20.3%; 147 BUFx2 hold buffers"
+bank-26,2026-12-20,final (GDS),0.022,0.000,0.008,0,0,3435.2,22283,"detailed route 50 min 49 s, 8 iterations, 0 markers; slack from the final report; skew 31.4/28.8/28.0 ps at SS/TT/FF extracted; clock-pin slew 49.6 ps at TT; 0 SLVT; views written"
+bank-27,2026-12-20,sign-off,0.021,0.000,0.007,0,0,3435.2,22283,"signoff run, 11 min 27 s: FAIL; real failures ir drop/VDD 1.013% (7.09 mV, kit SRAM internal power counted) and mutants 25 of 30; six stale pending rows; with the SRAM power views of bank-sram-power in a scratch configuration, ir 0.36%/0.27%"

@@ -6,13 +6,19 @@ synth = "build/uoc_bank/results/asap7/uoc_bank/base/1_2_yosys.v"
 odb = "build/uoc_bank/results/asap7/uoc_bank/base/6_final.odb"
 gds = "build/uoc_bank/results/asap7/uoc_bank/base/6_final.gds"
 
+# The power view leaves out the kit's internal power tables, because each SRAM
+# counts the specification's fixed power instead.
 [[macro]]
 name = "fakeram_32x46"
 model = ["tb/sram/fakeram_32x46.sv"]
+lib = { slow = "build/uoc_bank/views/fakeram_32x46.lib", typical = "build/uoc_bank/views/fakeram_32x46.lib", fast = "build/uoc_bank/views/fakeram_32x46.lib" }
 
+# The power view leaves out the kit's internal power tables, because each SRAM
+# counts the specification's fixed power instead.
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/sram/fakeram7_128x64.sv"]
+lib = { slow = "build/uoc_bank/views/fakeram7_128x64.lib", typical = "build/uoc_bank/views/fakeram7_128x64.lib", fast = "build/uoc_bank/views/fakeram7_128x64.lib" }
 
 [[mode]]
 name = "func"

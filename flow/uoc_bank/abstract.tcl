@@ -1,15 +1,18 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
 
 # CONSTRAINTS
 # The flow's constraints, scan paths included, without the input drivers,
-# since the model would count the clock input's BUFx4 into every arc.
+# since the model would count the clock input's BUFx4 into every arc. The
+# clocks are propagated through the built tree, so the arcs carry the bank's
+# insertion delay, and the parasitics are the final extraction.
 set ::uoc_view 1
+set ::clock_tree_built 1
 read_sdc constraints/uoc_bank_common.sdc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
 set_clock_latency -source 0 [all_clocks]
 
 # TIMING VIEW

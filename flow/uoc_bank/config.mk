@@ -75,3 +75,28 @@ export POST_DETAIL_PLACE_TCL = $(BANK_FLOW_DIR)/repair.tcl
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# CLOCK TREE
+# The tree's own timing repair is skipped: the POST_CTS hook reads the
+# committed constraints again once the tree exists (the port budgets follow
+# its mean arrival), then repairs hold with a margin and setup after it. The
+# margins cover what sign-off's extraction and its own choice of reference
+# register take away: with 10 ps of hold margin and none for setup, the
+# flow's last figures were +10 and +36 ps, and sign-off's +3 and +20 ps
+# (runs bank-20 and bank-22).
+export PRE_CTS_TCL = $(BANK_FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(BANK_FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export BANK_SDC = constraints/uoc_bank_common.sdc
+export BANK_SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 20
+
+# TYPICAL CORNER
+# Only the abstract and the skew report read it.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# GLOBAL ROUTING
+# The flow repairs slew, setup and hold again on the global routes'
+# parasitics, with the hold margin above.
+export POST_GLOBAL_ROUTE_TCL = $(BANK_FLOW_DIR)/route_report.tcl

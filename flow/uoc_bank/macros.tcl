@@ -41,6 +41,13 @@ proc bank_pin_offset {master} {
   }
 }
 
+# An SRAM's lowest pin lies 0.048 um above its bottom edge, and the M4
+# obstruction of the SRAM below it counts as wide metal, which needs 0.072 um
+# to any other M4 shape. Stacked SRAMs keep that spacing between their edges
+# before the origin is raised to the track grid, which leaves the router room
+# for the lowest pin's access.
+set stack_gap [expr {round(0.072 * $dbu)}]
+
 foreach side {left right} {
   if {$side eq "left"} {
     set column [concat [lrange $tags 0 1] [lrange $datas 0 1]]
@@ -63,7 +70,7 @@ foreach side {left right} {
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     $inst setPlacementStatus FIRM
     puts "macros: $name [$master getName] $orient at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]"
-    set y [expr {$y + [$master getHeight]}]
+    set y [expr {$y + [$master getHeight] + $stack_gap}]
   }
 }
 

@@ -7,9 +7,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # STRAP POSITIONS
 # Straps are centred on tracks, and pdngen's offset is to the first strap's
 # centre line. The M5 pair (VDD, then VSS four tracks to the right) repeats
-# every 112 tracks (5.376 um). One M6 strap sits in the middle of each gap
-# between the reserved bands, VDD and VSS in turn, so each net repeats every
-# two band pitches.
+# every 56 tracks (2.688 um). The SRAMs' M4 rails reach the M6 straps only
+# through these straps, and at twice this pitch a tag SRAM had one strap of
+# each net and dropped past the bank's 0.8%. One M6 strap sits in the middle
+# of each gap between the reserved bands, VDD and VSS in turn, so each net
+# repeats every two band pitches.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -19,7 +21,7 @@ lassign [[$block findTrackGrid $m5] getGridPatternX 0] m5_origin m5_count m5_ste
 lassign [[$block findTrackGrid $m6] getGridPatternY 0] m6_origin m6_count m6_step
 
 set m5_width 0.120
-set m5_pitch [expr {112 * double($m5_step) / $dbu}]
+set m5_pitch [expr {56 * double($m5_step) / $dbu}]
 set m5_spacing [expr {4 * double($m5_step) / $dbu - $m5_width}]
 set m5_offset [expr {double($m5_origin + 28 * $m5_step - [$core xMin]) / $dbu}]
 

@@ -1,0 +1,48 @@
+# Run as: klayout -zz -r scripts/layout_image.py -rd def=DEF -rd lefs="LEF ..." -rd out=PNG
+# Optional: -rd width=PIXELS -rd height=PIXELS -rd layers="M5 M6 ..."
+import klayout.db as db
+import klayout.lay as lay
+
+names = dict(globals())
+def_file = names["def"]
+lef_files = names["lefs"].split()
+out_file = names["out"]
+width = int(names.get("width") or 1200)
+height = int(names.get("height") or 800)
+shown = (names.get("layers") or "M3 M4 M5 M6").split()
+
+# LAYOUT
+options = db.LoadLayoutOptions()
+options.lefdef_config.lef_files = lef_files
+options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.produce_cell_outlines = True
+
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
+view.load_layout(def_file, options, True)
+view.max_hier()
+view.add_missing_layers()
+
+# LAYERS
+# The SRAMs' obstructions fill M4 over each macro, so they show as solid
+# blocks. Signal metal is drawn in light stipples under the M5 and M6 straps.
+colors = {"M3": 0x9bbb59, "M4": 0xf0b070, "M5": 0xc0504d, "M6": 0x5b4a9e}
+dither = {"M3": 9, "M4": 5, "M5": 0, "M6": 0}
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    name = properties.source.split()[0].split("/")[0]
+    properties.visible = name in shown
+    if name in colors:
+        properties.fill_color = colors[name]
+        properties.frame_color = colors[name]
+        properties.dither_pattern = dither[name]
+    view.set_layer_properties(layer, properties)
+    layer.next()
+
+view.zoom_fit()
+view.save_image(out_file, width, height)
+print(f"layout_image: wrote {out_file} ({width} x {height})")
