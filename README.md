@@ -3,30 +3,67 @@
 Echinus-UOC is the decoded-operation cache of a wide-issue core, with the
 store-address page filter that keeps it coherent with retired stores and
 snoops. Two fetch lookups a cycle each return a line of four 64-bit
-operations. It is built as eight hardened bank partitions (`uoc_bank`) under a
-top level (`uoc_top`), with 64 SRAM macros, in ASAP7 at 900 MHz.
+operations, so the cache delivers eight operations a cycle when the lookups
+fall in different banks. It is built as eight hardened bank partitions
+(`uoc_bank`) under a top level (`uoc_top`), with 64 SRAM macros, in ASAP7 at
+900 MHz.
 
-The design is not signed off. The open items stand in `signoff/pending` with
-their figures.
+![Routed bank partition](doc/images/uoc_bank_layout.png)
+
+The routed `uoc_bank` (117.456 x 78.304 um): the two SRAM columns stand
+against the side edges with the tag SRAMs at the pin edge, and the M6 power
+straps run between the reserved bands for top routes.
+
+The design is not signed off. The bank is routed and passes timing, DRC and
+LVS in its sign-off; the top is placed, and its spine does not route yet.
+Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.111 ns at SS | not yet measured | |
+| setup at SS, bank | 1.111 ns, slack >= 0 | +21.4 ps, routed, every mode | bank-26, sign-off |
+| hold at SS and FF, bank | slack >= 0 | +33.4 ps at SS, +7.4 ps at FF | bank-26, sign-off |
+| setup at SS, top | 1.111 ns, slack >= 0 | +142 ps placed, func, ideal clocks | top-07 |
+| throughput | 8 operations a cycle | 8.000 | bench test=fetch |
+| fetch to decoded output | <= 7 cycles | 6 | bench test=fetch |
+| filter hit to flush | <= 7 cycles | 5 | bench test=flush |
+| fill rate into one bank | one a cycle | 1.000 | bench test=fills |
+| bank size | about 22,000 cells | 20,225 at synthesis, 22,283 routed | bank-07, bank-26 |
+| top size | about 17,000 cells | 10,831 at synthesis, 15,204 placed | top-01, top-07 |
+| bank outline | 3:2 at 52% | 117.456 x 78.304 um, 52.4% at the start | bank-23 |
+| top outline | two rows of four, channels <= 10 um | 509.76 x 193.184 um, channels 9.984 um | top-07 |
+| SLVT share | <= 25% of cells | 0% bank, 4 cells top | bank-26, top-07 |
+| skew in the bank | <= 80 ps | 31.4 ps at SS, 28.0 ps at FF | bank-26 |
+| skew across the levels | <= 100 ps | not measured: the top has no clock tree | |
+| static IR drop, bank | 0.8% a rail | see signoff/pending | bank-26, sign-off |
+| static IR drop, top | 1.6% a rail | not measured: the top is not routed | |
+| virus to fetch cell power | >= 1.5 | 3.05 in the routed bank | scripts/power_ratio.sh |
+| scan chains | shift through every chain | bank 2 x 1,675 on the routed netlist, top 16 x 1,798 to 1,800 placed | scripts/scan_shift.sh |
+| DRC and LVS, bank | no marker | clean | bank-26, sign-off |
+| coverage | 90% lines and branches | 99.66% lines, 99.6% branches | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 control | top 29 and 18, bank 25 and 17 | sign-off mutants |
+
+Bench figures come from `signoff run signoff/uoc_top.toml --only bench`. Run
+names such as bank-26 are the records in `runs/`, and "sign-off" is the whole
+`signoff run signoff/uoc_bank.toml` on that run's layout. Timing and IR figures
+that involve the SRAMs are estimates, because the SRAM views are abstract and
+typical only.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, bank flow to global placement, early constraint checks, own checks |
+| `make ci` | the test command: bench on both levels, coverage and mutants, the bank flow to global placement, early constraint checks of both levels, four-state reset simulation and the floorplan check |
 | `make model` | the Murphi models (outside CI) |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off |
+| `make bank-final`, `make top-placed` | the flow of each level to its last built stage |
+| `make signoff` | every level to GDS, then the sign-off |
 
-Tools: the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts
-in `$FLOW_HOME` with the ASAP7 platform, Yosys with read_slang, OpenROAD, Verilator,
-Icarus Verilog, KLayout and Python 3. `make model` also needs the Debian package rumur.
-Point `build/` at a scratch folder before a long run.
+Tools: the installed `signoff` command, which is the project's sign-off,
+OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
+read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3.
+`make model` also needs the Debian package rumur. Point `build/` at a
+scratch folder before a long run.
 
 ## Documents
 
@@ -34,4 +71,4 @@ Point `build/` at a scratch folder before a long run.
 - doc/interface.rst: ports, registers and cycle behaviour
 - doc/design_review.rst: review findings and their fixes
 - doc/models.rst: the protocol models
-- runs/: the run table and run records
+- runs/: the run tables and run records
