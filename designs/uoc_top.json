@@ -81,7 +81,8 @@
   "model": "model/uoc_model.py",
   "macros": [
     "fakeram_32x46",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "uoc_bank"
   ],
   "platform": "asap7",
   "flow": {

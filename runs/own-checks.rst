@@ -1,0 +1,53 @@
+Own checks and their planted failures
+=====================================
+
+Each check that the project writes was run once on a deliberately broken
+input, in a scratch copy under build/, and failed there. The table records
+what was broken and what the check printed. None of the broken copies is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - check
+     - broken input
+     - result
+   * - scripts/four_state_reset.sh
+     - the reset removed from the MBIST busy register of the top, and in a
+       second copy from the TAP state register
+     - exit 1: ``fetch0_ready = x at 46.704 ns``, and ``tdo = x at
+       80.064 ns`` in the second copy
+   * - scripts/check_floorplan.tcl
+     - a placed bank with a tag SRAM turned R0, ``rst_n`` moved to the top
+       edge, a VDD strap in a reserved band and a cut scan chain
+     - exit 1 with 7 problems listed
+   * - scripts/check_top_floorplan.tcl
+     - bank 5 turned R0, bank 1 moved 10 nm off the track grid,
+       ``fill_valid`` moved to the east edge
+     - exit 1 with 7 FAIL lines
+   * - scripts/clock_skew.tcl
+     - the routed bank with a limit of 10 ps
+     - ``clock_skew: FAIL`` at SS, TT and FF, make exit 2
+   * - scripts/scan_shift.sh
+     - one scan input of chain 0 moved to a flop of chain 1, and in a second
+       copy one flop's SE tied low
+     - exit 1: 268 of 528 random bits wrong and only 2,951 of 3,350 flops
+       traced on chains; ``scan_out still unknown`` in the second copy
+   * - scripts/vt_mix.tcl
+     - a copy of the bank with every tenth LVT cell swapped to SLVT, run with
+       a 5% limit
+     - exit 1 at 10.00% SLVT
+   * - scripts/power_ratio.sh
+     - the two workloads swapped, and a missing activity file
+     - exit 1: ``POWER RATIO FAIL: fetch/virus 0.328``, and ``fetch.vcd is
+       missing``
+   * - make model
+     - fourteen faults planted in copies of the two Murphi models, and a
+       five-second limit
+     - every fault fails with a trace (doc/models.rst), and the limit fails
+       as a time-out
+   * - bench assertions on its own stimulus
+     - a fill that leaves its 64-byte window, an old-stream lookup after a
+       flush, a fill still presented after a store to its line, a bank
+       without a sweep in a virus window
+     - BENCH FAIL in each case
