@@ -229,7 +229,7 @@ Test
 
 Every clk flop becomes a mux-D scan flop (SDFH), swapped by our own script
 after the floorplan and stitched in placement order after global placement.
-SDFH has only QN, so the chains invert. A bank has two chains of about 1,350
+SDFH has only QN, so the chains invert. A bank has two chains of 1,675
 flops (``scan_in[1:0]``, ``scan_out[1:0]``). Top chain 2b+c runs through bank
 b's chain c and then a segment of top flops. The reset synchronizer flops need
 an asynchronous reset that no ASAP7 scan flop has, and the test access port's
@@ -263,10 +263,15 @@ stacks on every 24th M7 track, so M7 carries vias only. M5 straps also run in
 the channels and the ring, because the followpins there need a vertical layer
 to reach the mesh.
 
-The first sign-off of the routed bank (run bank-18) reads 2.08% of static drop
-on VDD and 1.62% on VSS, worst at the tag SRAMs, against the bank's 0.8%. The
-bank's straps beside the SRAM columns are too sparse, which is the risk that
-the requirements name.
+The first sign-off of the routed bank (run bank-22) read 2.08% of static drop
+on VDD and 1.62% on VSS, worst at the tag SRAMs, against the bank's 0.8%. Two
+causes added up. The M5 straps beside the SRAM columns were too sparse, which
+is the risk that the requirements name, and each SRAM counted the kit's
+internal power tables on top of the specification's fixed power. With an M5
+strap pair every 2.688 um in place of every 5.376 um, and SRAM power views
+that drop the kit's internal power tables, the bank reads 0.36% on VDD and
+0.27% on VSS at 28.4 mW (run bank-26). IR figures are estimates, because the
+SRAM views are abstract.
 
 The estimate at TT is 16.8 mW of SRAM and about 8 mW of cells a bank and about
 20 mW at the top, about 220 mW in all, or 2.2 W/mm2 with 8.3 W/mm2 over each

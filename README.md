@@ -36,7 +36,7 @@ Every open item stands in `signoff/pending` with its figure.
 | SLVT share | <= 25% of cells | 0% bank, 4 cells top | bank-26, top-07 |
 | skew in the bank | <= 80 ps | 31.4 ps at SS, 28.0 ps at FF | bank-26 |
 | skew across the levels | <= 100 ps | not measured: the top has no clock tree | |
-| static IR drop, bank | 0.8% a rail | see signoff/pending | bank-26, sign-off |
+| static IR drop, bank | 0.8% a rail | 0.36% VDD, 0.27% VSS (2.5 and 1.9 mV) | bank-26, sign-off of power and ir |
 | static IR drop, top | 1.6% a rail | not measured: the top is not routed | |
 | virus to fetch cell power | >= 1.5 | 3.05 in the routed bank | scripts/power_ratio.sh |
 | scan chains | shift through every chain | bank 2 x 1,675 on the routed netlist, top 16 x 1,798 to 1,800 placed | scripts/scan_shift.sh |
