@@ -73,7 +73,7 @@ begin
   return line % SETS;
 end;
 
--- FILTER HELPERS
+-- FILTER FUNCTIONS
 procedure MakePending(var target: Entry; start: SetIndex);
 begin
   if !target.pending then

@@ -112,7 +112,7 @@ begin
   return line % SETS;
 end;
 
--- QUEUE HELPERS
+-- QUEUE FUNCTIONS
 procedure Push(var queue: LookupQueue; tag: Tag);
 begin
   assert queue.count < LOOKUPS "lookup queue overflow";
@@ -197,7 +197,7 @@ begin
   end;
 end;
 
--- FILTER HELPERS
+-- FILTER FUNCTIONS
 function ValidEntries(): EntryCount;
 var
   count: EntryCount;

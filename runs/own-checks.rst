@@ -44,7 +44,8 @@ what was broken and what the check printed. None of the broken copies is kept.
    * - make model
      - fourteen faults planted in copies of the two Murphi models, and a
        five-second limit
-     - every fault fails with a trace (doc/models.rst), and the limit fails
+     - every fault fails with a trace (the protocol models note, section
+       Planted faults), and the limit fails
        as a time-out
    * - bench assertions on its own stimulus
      - a fill that leaves its 64-byte window, an old-stream lookup after a

@@ -67,8 +67,7 @@ scratch folder before a long run.
 
 ## Documents
 
-- doc/plan.rst: the implementation plan, floorplan, clocking and budgets
-- doc/interface.rst: ports, registers and cycle behaviour
-- doc/design_review.rst: review findings and their fixes
-- doc/models.rst: the protocol models
-- runs/: the run tables and run records
+The implementation plan, the interface specification, the design review and
+the note on the protocol models are in doc/, in reStructuredText. runs/ holds
+the run tables of both levels, a record of each run that decided something,
+and the planted failures of the project's own checks.
