@@ -22,16 +22,16 @@ Conventions
 Address fields
 --------------
 
-=================  ==================  ==========================================
-field              bits                use
-=================  ==================  ==========================================
-entry offset       VA[5:0]             first byte of the line in its 64-byte window
-set                VA[10:6]            one of 32 sets in a bank
-bank               VA[14:12]           one of eight banks
-virtual tag        {VA[47:15], VA[11]} 34 bits, VA[11] in bit 0
-physical page      PA[43:12]           32-bit filter key
-line in page       PA[11:6]            filter mask bit, equal to VA[11:6]
-=================  ==================  ==========================================
+=============  ===================  ============================================
+field          bits                 use
+=============  ===================  ============================================
+entry offset   VA[5:0]              first byte of the line in its 64-byte window
+set            VA[10:6]             one of 32 sets in a bank
+bank           VA[14:12]            one of eight banks
+virtual tag    {VA[47:15], VA[11]}  34 bits, VA[11] in bit 0
+physical page  PA[43:12]            32-bit filter key
+line in page   PA[11:6]             filter mask bit, equal to VA[11:6]
+=============  ===================  ============================================
 
 Every instruction byte behind a fill lies in the 64-byte window of its
 ``fill_addr``. The decoders end a line at the window boundary and never

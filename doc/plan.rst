@@ -242,14 +242,14 @@ filter entries, the fill and response registers and the MBIST engine.
 Power
 -----
 
-=====  ===============================================================  ===========
-level  grid                                                             IR share
-=====  ===============================================================  ===========
-bank   M1 and M2 followpins, M5 straps over the cells and SRAM columns,  0.8% a rail
+=====  =================================================================  ===========
+level  grid                                                               IR share
+=====  =================================================================  ===========
+bank   M1 and M2 followpins, M5 straps over the cells and SRAM columns,   0.8% a rail
        M6 straps outside the reserved bands as the bank's pins
-top    M1 and M2 in the spine, channels and ring, M5 and M6 in the       1.6% a rail
+top    M1 and M2 in the spine, channels and ring, M5 and M6 in the         1.6% a rail
        spine, M7 for vias only, M8 and M9 dense meshes over the die
-=====  ===============================================================  ===========
+=====  =================================================================  ===========
 
 The limit is 3% of static drop at 1.25 times the virus workload's power. Drop
 is linear in current, so that is 2.4% at the measured power, shared out as

@@ -1,5 +1,5 @@
 bank-02: floorplan stopped in the scan swap
-==========================================
+===========================================
 
 The first ``make bank-floorplan`` stopped in the POST_FLOORPLAN hook::
 

@@ -32,14 +32,14 @@ Three things came out of it.
   whole strap period (6.144 um). The first such height from 24 um up is
   26.592 um, which also keeps the mirrored row's M6 tracks on the top's grid.
 
-==================================  =============  ============
-figure                              before         after
-==================================  =============  ============
-spine height                        24.0 um        26.592 um
-bank straps joined (trial LEF)     none           all, 6,816 stacks a net
-check_power_grid VDD and VSS        96 pins open   connected
-M8 over the banks                   removed        continuous
-==================================  =============  ============
+==============================  ============  =======================
+figure                          before        after
+==============================  ============  =======================
+spine height                    24.0 um       26.592 um
+bank straps joined (trial LEF)  none          all, 6,816 stacks a net
+check_power_grid VDD and VSS    96 pins open  connected
+M8 over the banks               removed       continuous
+==============================  ============  =======================
 
 Not checked here: DRC of the stacks and the mesh (the deck runs at sign-off),
 and timing, since the trial LEF had no Liberty.

@@ -44,6 +44,7 @@ figure                             flow SDC     func SDC
 setup WNS at SS (ps)               -175.6       -95.9
 setup TNS at SS (ns)               -80.69       -11.07
 hold WNS at FF (ps)                -0.2         not read
-cells / area (um2)                 15,873 / 2,150.1
-SLVT share                         1.7%
+cells                              15,873       15,873
+cell area (um2)                    2,150.1      2,150.1
+SLVT share                         1.7%         1.7%
 =================================  ===========  ============

@@ -6,16 +6,16 @@ on whole sites and rows, 24.3 x 26.2 um) and the func constraints in the
 flow, placement and repair closed setup at SS with ideal clocks and needed
 no SLVT cell.
 
-===================================  ============  ============
-figure                               top-04        top-06
-===================================  ============  ============
-setup WNS at SS, func (ps)           -95.9         +109.9
-setup TNS at SS, func (ns)           -11.07        0
-hold WNS at FF (ps)                  -0.2          -0.1
-cells / cell area (um2)              15,873 / 2,150.1   15,294 / 2,101.4
-SLVT share                           1.7%          0%
-standard-cell use of the free area   (not read)    9.5%
-===================================  ============  ============
+==================================  ================  ================
+figure                              top-04            top-06
+==================================  ================  ================
+setup WNS at SS, func (ps)          -95.9             +109.9
+setup TNS at SS, func (ns)          -11.07            0
+hold WNS at FF (ps)                 -0.2              -0.1
+cells / cell area (um2)             15,873 / 2,150.1  15,294 / 2,101.4
+SLVT share                          1.7%              0%
+standard-cell use of the free area  (not read)        9.5%
+==================================  ================  ================
 
 The worst path now runs from the reset synchronizer's second stage through
 the output gate that clears dec1_ops while reset is low (+109.9 ps). The

@@ -13,17 +13,17 @@ free with the static controls' budget (30% of the period), so the enable
 tree is built and sized. This run also picked up the RTL of 05:44 (crossbar
 with response_live, new tracker and lookup port).
 
-=====================================  ===========  ===========
-figure                                 top-06       top-07
-=====================================  ===========  ===========
-setup WNS at SS, flow SDC (ps)         +109.9       +4.3
-setup WNS at SS, func (ps)             +109.9       +142.2
-setup WNS at SS, shift / bist (ps)     not read     +951.9 / +142.2
-TNS at SS, every mode (ns)             0            0
-hold WNS at FF, func / shift (ps)      -0.1 / -     -0.4 / -0.2
-cells / cell area (um2)                15,294 / 2,101.4   15,204 / 2,091.7
-SLVT cells                             0            4
-=====================================  ===========  ===========
+==================================  ================  ================
+figure                              top-06            top-07
+==================================  ================  ================
+setup WNS at SS, flow SDC (ps)      +109.9            +4.3
+setup WNS at SS, func (ps)          +109.9            +142.2
+setup WNS at SS, shift / bist (ps)  not read          +951.9 / +142.2
+TNS at SS, every mode (ns)          0                 0
+hold WNS at FF, func / shift (ps)   -0.1 / -          -0.4 / -0.2
+cells / cell area (um2)             15,294 / 2,101.4  15,204 / 2,091.7
+SLVT cells                          0                 4
+==================================  ================  ================
 
 The flow's worst paths are now the scan enable's, to u_bank_0/scan_en and
 u_bank_4/scan_en at the far west end (+4.3 ps). They are timed only in the
