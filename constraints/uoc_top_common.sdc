@@ -86,9 +86,17 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set test [at_mean_arrival tck]
 
+# The flow repairs input hold 10 ps early. The budgets count from the port
+# registers' mean clock arrival, which moves against a single capture
+# register from global routing to extraction. In run top-17 one input path
+# lost 16.7 ps of hold slack that way and missed at FF by 1.7 ps.
 proc budget {direction reference max ports} {
   set_${direction}_delay {*}$reference -max $max $ports
-  set_${direction}_delay {*}$reference -min 0 $ports
+  set min 0
+  if {$direction eq "input" && $::uoc_mode eq "flow"} {
+    set min -10
+  }
+  set_${direction}_delay {*}$reference -min $min $ports
 }
 
 # Lookup, redirect and flush (north)

@@ -65,6 +65,12 @@ Points to note:
   of the constraints, whose slew sets the scalar setup and hold values. The
   bank's views leave out every input driver, as the top's own buffers drive
   those pins.
+* The bank's views give each input pin one setup and one hold value. The
+  slow and typical views take them at an input transition of 100 ps, and the
+  fast view at an ideal one, which is the pessimistic side for hold. In run
+  top-17, 2,745 of the 3,720 bank input pins saw more than 50 ps at SS and 387
+  more than 100 ps (worst 239 ps, on ``scan_en``). Above 100 ps the slow view
+  is optimistic, and only flat timing shows the difference.
 * ASAP7 has one set of extraction rules, so the three SPEF files of a level are
   one extraction. The file is repeated so that every corner has its own name.
 * The committed mode files count the port budgets from the register nearest

@@ -106,9 +106,11 @@ check-floorplan: | $(BANK_RESULTS)/3_3_place_gp.odb
 
 # Views of the routed bank for the top, one corner a session, so that the
 # fast view keeps the fast clock-to-output. The LEF comes with the slow view.
+BANK_PIN_SLEW_PS = 100
 bank-abstract: | $(BANK_RESULTS)/6_final.odb
 	@for corner in slow typical fast; do \
-	  $(BANK_FLOW) CORNERS=$$corner BANK_ABSTRACT=$(BANK_ABSTRACT) RUN_LOG_NAME_STEM=abstract_$$corner \
+	  $(BANK_FLOW) CORNERS=$$corner BANK_ABSTRACT=$(BANK_ABSTRACT) BANK_PIN_SLEW_PS=$(BANK_PIN_SLEW_PS) \
+	    RUN_LOG_NAME_STEM=abstract_$$corner \
 	    run RUN_SCRIPT=flow/uoc_bank/abstract.tcl || exit 1; \
 	  grep -q "^abstract: wrote .*uoc_bank_$$corner.lib" $(BANK_WORK)/logs/asap7/uoc_bank/base/abstract_$$corner.log || \
 	    { echo "bank-abstract: no $$corner view"; exit 1; }; \

@@ -67,7 +67,7 @@ views-bank: views-databases
 
 VIEWS_BANK_LOGS = $(VIEWS_WORK)/uoc_bank/logs/asap7/uoc_bank/base
 views-bank-lib-%:
-	@$(VIEWS_BANK_ORFS) CORNERS=$* BANK_ABSTRACT=$(VIEWS)/uoc_bank RUN_LOG_NAME_STEM=views_$* \
+	@$(VIEWS_BANK_ORFS) CORNERS=$* BANK_ABSTRACT=$(VIEWS)/uoc_bank BANK_PIN_SLEW_PS=$(BANK_PIN_SLEW_PS) RUN_LOG_NAME_STEM=views_$* \
 	  run RUN_SCRIPT=flow/uoc_bank/abstract.tcl > /dev/null || \
 	  { echo "views: uoc_bank $* failed, see $(VIEWS_BANK_LOGS)/views_$*.log"; exit 1; }
 

@@ -18,6 +18,16 @@ set_clock_latency -source 0 [all_clocks]
 # TIMING VIEW
 # One corner a session (CORNERS names it), and the LEF with the slow one.
 set corner $::env(CORNERS)
+
+# The view's setup and hold values at the input pins are scalars, taken at
+# one input transition. With an ideal one, flat timing of run top-17 read a
+# path into bank 4 48 ps later than the view did, at 60 ps of slew. The slow
+# and typical views are therefore taken at BANK_PIN_SLEW_PS, which four in
+# five of the top's drivers into bank pins met in that run, and the fast view
+# keeps the ideal transition, which is the pessimistic side for hold.
+if {$corner ne "fast"} {
+  set_input_transition $::env(BANK_PIN_SLEW_PS) [all_inputs -no_clocks]
+}
 set out $::env(BANK_ABSTRACT)
 file mkdir $out
 write_timing_model -library_name uoc_bank_$corner -cell_name uoc_bank $out/uoc_bank_$corner.lib
