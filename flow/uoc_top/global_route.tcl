@@ -39,8 +39,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 # repair_design passed its net by, and the port drove three gates across the
 # east end unbuffered (0.47 ns of slew in run top-17). It gets a port buffer,
 # and the case analysis is lifted while repair_design runs.
+# insert_buffer legalizes its buffer and stops with a floating-point
+# exception until the legalizer's grid exists, so the placement is legalized
+# first, which moves nothing.
 set test_mode [get_ports test_mode]
 unset_case_analysis $test_mode
+detailed_placement
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net test_mode -buffer_name test_mode_buffer
 repair_design -max_wire_length 100 -slew_margin 30 -cap_margin 20 -verbose
 set_case_analysis 0 $test_mode
