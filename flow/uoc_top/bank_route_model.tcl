@@ -7,8 +7,8 @@
 # whole and the reserved M6 bands show (run top-15). While the global router
 # runs, the banks therefore use a copy of their abstract without M6
 # obstructions, and the top carries the rectangles itself. Both are undone
-# for timing and repair, and before the database is written, so detailed
-# routing sees the abstract as it is.
+# before the database is written, so detailed routing sees the abstract as
+# it is.
 set block [ord::get_db_block]
 set bank_master [[ord::get_db] findMaster uoc_bank]
 set abstract [lsearch -inline -glob $::env(ADDITIONAL_LEFS) *uoc_bank.lef]

@@ -19,56 +19,62 @@ source flow/uoc_top/bank_route_model.tcl
 pin_access
 
 # FIRST ROUTE
+# The banks keep the router's model until the last route, so that the nets
+# that repair changes are routed again on that model as they change.
 bank_model 1
 global_route {*}$route_args -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
-bank_model 0
 estimate_parasitics -global_routing
 
 # REPAIR
 # Slew and capacitance on the routes' parasitics, then hold and setup as
-# after the tree.
+# after the tree. The repair after routing cannot add buffers, so slew and
+# capacitance are repaired here with margins of 30% and 20%. The 49 pins
+# left in run top-16 were mostly on wires of 100 to 135 um driven by a BUFx3,
+# so no wire may be longer than 100 um, a little more than a bank's height,
+# which the north and south ports cross.
 set_dont_use $::env(DONT_USE_CELLS)
-# The extraction after detailed routing read up to 2.7 times the slew that
-# these estimates gave, on 349 pins of run top-15, and the repair after
-# routing cannot add buffers, so slew and capacitance are repaired here with
-# margins of 30% and 20%. The 49 pins left in run top-16 were mostly on wires
-# of 100 to 135 um driven by a BUFx3, so no wire may be longer than 100 um,
-# a little more than a bank's height, which the north and south ports cross.
-#
+
 # test_mode is held at 0 by the flow's constraints, so buffer_ports and
-# repair_design passed its net by, and the port drove three gates across the
-# east end unbuffered (0.47 ns of slew in run top-17). It gets a port buffer,
-# and the case analysis is lifted while repair_design runs.
-# insert_buffer legalizes its buffer and stops with a floating-point
-# exception until the legalizer's grid exists, so the placement is legalized
-# first, which moves nothing.
+# repair_design passed its net by, and the port drove three gates at the
+# spine unbuffered (0.47 ns of slew in run top-17). It gets a port buffer,
+# and the case analysis is lifted while repair_design runs. insert_buffer
+# legalizes its buffer and stops with a floating-point exception until the
+# legalizer's grid exists, so the placement is legalized first, which moves
+# nothing.
 set test_mode [get_ports test_mode]
 unset_case_analysis $test_mode
 detailed_placement
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net test_mode -buffer_name test_mode_buffer
 repair_design -max_wire_length 100 -slew_margin 30 -cap_margin 20 -verbose
 set_case_analysis 0 $test_mode
-source flow/common/repair_after_tree.tcl
 
-# FINAL ROUTE
-bank_model 1
-global_route {*}$route_args -congestion_report_file $::env(REPORTS_DIR)/congestion_after_repair.rpt
-bank_model 0
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $::env(DONT_USE_CELLS)
+set hold_buffers [get_lib_cells */HB*xp67_ASAP7_75t_L]
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use $hold_buffers
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose {*}$::env(SETUP_REPAIR_ARGS)
+
+# Only the nets of cells that legalization moves are routed again.
+global_route -start_incremental
+detailed_placement
+optimize_mirroring
+global_route -end_incremental {*}$route_args -congestion_report_file $::env(REPORTS_DIR)/congestion_after_repair.rpt
 estimate_parasitics -global_routing
 
-# REPAIR ON THE FINAL ROUTE
-# The final route detours some nets around the crossbar that the first route
-# took straight. In run top-17, crossbar and bank response nets with 50 um
-# between their pins were routed 180 to 200 um long, up to M7, and reached
-# 0.51 ns of slew at SS. Slew and capacitance are repaired once more on this
-# route, with hold after them, and only the changed nets are routed again.
+# REPAIR ON THE FINAL ROUTES
+# Routing the repaired nets detours others. In run top-17, whose last route
+# ran on the whole die again after repair, crossbar and bank response nets
+# with 50 to 70 um between their pins were routed 180 to 200 um long and
+# reached 0.51 ns of slew at SS. Slew, capacitance and hold are therefore
+# repaired once more on the final routes.
 unset_case_analysis $test_mode
 repair_design -max_wire_length 100 -slew_margin 30 -cap_margin 20 -verbose
 set_case_analysis 0 $test_mode
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_dont_use $hold_buffers
-bank_model 1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$route_args -congestion_report_file $::env(REPORTS_DIR)/congestion_final_repair.rpt
