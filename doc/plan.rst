@@ -402,7 +402,11 @@ On the routed top, the last setup misses are closed by swapping LVT cells to
 SLVT on the extracted wires (flow/uoc_top/repair_vt.tcl, ``make top-eco``).
 The two flavours share footprint and pins, so no wire moves and no new
 detailed route is needed. A repair that adds or moves cells would need one,
-and in run top-15 the router then rerouted the whole die.
+and the router then routes the whole die again. Tried on run top-17, such a
+route brought 21 slew misses and 279 hold violators in the flow's own
+report (runs/top-18.rst), so slew, capacitance and hold are repaired at
+global routing instead, last on the final routes, which detailed routing
+then follows.
 
 RTL freeze
 ----------
