@@ -194,22 +194,22 @@ build.
 clock   level     corner  mean arrival at    port register farthest  run
                           the registers      from the mean
 ======  ========  ======  =================  ======================  =======
-clk     uoc_top   SS      483.5 ps           22.4 ps                 top-17
-clk     uoc_top   TT      368.4 ps           19.9 ps                 top-17
-clk     uoc_top   FF      302.3 ps           18.3 ps                 top-17
-tck     uoc_top   SS      112.4 ps           14.6 ps                 top-17
-tck     uoc_top   TT      86.7 ps            10.6 ps                 top-17
-tck     uoc_top   FF      72.1 ps            8.5 ps                  top-17
+clk     uoc_top   SS      487.8 ps           19.8 ps                 top-18
+clk     uoc_top   TT      370.9 ps           16.7 ps                 top-18
+clk     uoc_top   FF      304.0 ps           15.0 ps                 top-18
+tck     uoc_top   SS      115.8 ps           13.8 ps                 top-18
+tck     uoc_top   TT      90.1 ps            9.7 ps                  top-18
+tck     uoc_top   FF      75.4 ps            7.2 ps                  top-18
 clk     uoc_bank  SS      231.0 ps           18.3 ps                 bank-28
 clk     uoc_bank  TT      175.9 ps           16.8 ps                 bank-28
 clk     uoc_bank  FF      145.0 ps           16.6 ps                 bank-28
 ======  ========  ======  =================  ======================  =======
 
 Sign-off allows 55.6 ps of port register offset on ``clk`` (5% of the
-period), and the top passes with 22.4 ps at SS. Skew is 31.4 ps inside the
-bank at SS (limit 80 ps, run bank-28) and 40.2 ps across the levels at SS
-(limit 100 ps), 40.1 ps at FF (run top-17, flat timing). Clock pin slew is
-at most 28.1 ps at TT (limit 60 ps). The bank times are from the
+period), and the top passes with 19.8 ps at SS. Skew is 31.4 ps inside the
+bank at SS (limit 80 ps, run bank-28) and 58.7 ps across the levels at SS
+(limit 100 ps), 63.5 ps at FF (run top-18, flat timing). Clock pin slew is
+at most 24.2 ps at TT (limit 60 ps). The bank times are from the
 bank's own clock pin, and the bank's arrival inside the top adds the top's
 trunk.
 
@@ -251,7 +251,7 @@ The specification allows 3% of static drop at 1.25 times the power of the
 virus workload, shared out as 1.6% at the top and 0.8% in the bank at the
 measured power. The virus workload draws 261.6 mW at TT (run top-13), about
 374 mA at 0.70 V, or 15 mA a bump. The bank reads 0.359% on VDD and 0.271% on
-VSS (run bank-28) and the top 1.40% on each rail (run top-17).
+VSS (run bank-28) and the top 1.40% on each rail (runs top-17 and top-18).
 
 Layers
 ------
@@ -373,7 +373,7 @@ Known limits
 
 The rows below, but the last, stand in ``signoff/pending`` until a sign-off run
 passes them.
-The figures are those of run top-17 unless named otherwise.
+The figures are those of run top-18 unless named otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -382,21 +382,14 @@ The figures are those of run top-17 unless named otherwise.
    * - item
      - figure
      - run
-   * - hold, top
-     - -1.7 ps at FF in every mode on one input path, ``fetch0_addr[13]``
-       into the lookup port's skid register; setup passes in every mode
-     - top-17
-   * - flat timing
-     - setup -11.3 ps at SS in func and bist into bank 4, where the bank's
-       timing view, taken at an ideal input transition, is optimistic; hold
-       and skew pass (40.2 ps across the levels at SS)
-     - top-17
    * - slew, top
-     - 13 pins over 0.32 ns at SS, worst 0.510 ns, on crossbar register
-       inputs, the ``test_mode`` port's loads and two bank response outputs
-     - top-17
+     - 20 pins over 0.32 ns at SS, worst 0.447 ns: 15 loads of one crossbar
+       select net, two loads of a long net and three crossbar register inputs,
+       all at the end of wires that detailed routing took longer than the
+       global route on which slew was repaired
+     - top-18
    * - IR drop
      - passes: 1.40% VDD and 1.40% VSS at the top, at most 1.76% VDD and 1.67%
        VSS with a bank's own drop added, estimates on the sign-off command's one-node model of
        each bank
-     - top-17, bank-28
+     - top-18, combined on top-17 and bank-28

@@ -33,14 +33,14 @@ The other nine slew pins of run top-17 are on nets whose routes are far
 longer than the distance between their pins. From run top-17's DEF and
 sign-off SPEF:
 
-==============================  =========  ==========  ======  =========
-net                             routed     pins apart  C       R
-==============================  =========  ==========  ======  =========
-u_crossbar_1.any_ops[226]       197.2 um   52 um       36.1 fF 5.7 kohm
-u_crossbar_1.any_ops[133]       193.6 um   69 um       36.1 fF 5.1 kohm
-rsp_ops[1290] (bank 5 output)   178.3 um               32.6 fF 6.5 kohm
-test_mode                       257.2 um               44.4 fF 5.4 kohm
-==============================  =========  ==========  ======  =========
+==============================  =========  ==========  ========  =========
+net                             routed     pins apart  C         R
+==============================  =========  ==========  ========  =========
+u_crossbar_1.any_ops[226]       197.2 um   52 um       36.1 fF   5.7 kohm
+u_crossbar_1.any_ops[133]       193.6 um   69 um       36.1 fF   5.1 kohm
+rsp_ops[1290] (bank 5 output)   178.3 um               32.6 fF   6.5 kohm
+test_mode                       257.2 um               44.4 fF   5.4 kohm
+==============================  =========  ==========  ========  =========
 
 Per micron, the extraction agrees with the flow's wire estimates (median
 0.187 fF and 30.4 ohm over 13,431 nets longer than 20 um, against 0.173 fF and
@@ -139,6 +139,43 @@ loads of a 70 um net from a BUFx12 that the router took longer (0.375 ns);
 and three are crossbar register inputs (worst 0.447 ns on
 ``u_crossbar_1.ops_q[159]``). The port buffer took ``test_mode`` off the
 list, and no bank response output is on it.
+
+Sign-off
+--------
+
+``signoff run signoff/uoc_top.toml --record -j 12`` on the results of
+``make top-eco``, 29 minutes beside flat timing:
+
+====================  ===========================  ===========================
+check                 top-17                       top-18
+====================  ===========================  ===========================
+slack                 setup passes; hold -1.7 ps   passes in every mode: setup
+                      at FF on one input path      +21.3 ps at SS, hold +8.4 ps
+                                                   at FF
+electrical            13 slew pins (worst          20 slew pins (worst
+                      0.510 ns)                    0.447 ns)
+routing, drc, lvs     clean                        clean
+ir                    VDD 1.40%, VSS 1.40%         VDD 1.40%, VSS 1.40%
+                                                   (9.83 and 9.79 mV at TT)
+clocks                port skew 22.4 ps, pin       port skew 19.8 ps, pin
+                      slew 28.1 ps                 slew 24.2 ps
+====================  ===========================  ===========================
+
+The run read the pending rows as they stood at its start, which still held
+the rows of run top-17's hold miss and flat setup miss. Its slack check
+passed all 60 timing items and failed only because the hold row had nothing
+left to hold::
+
+    FAIL  slack        60 of 61 items passed, 120 s
+            fail pending/*: nothing fails under the pending row uoc_top:slack: remove the row
+    SIGNOFF FAIL uoc_top (not signed off): 27 passed; failed: slack; open: electrical;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+Both rows were then removed, and the whole sign-off was run again without
+``--record`` on the same results (below). DRC ran on 235 of the 1,173
+windows, and 112,295 markers lay in the 18 rules that stock blocks break
+too. The run wrote its figures to runs/signoff.csv (23,005 cells of
+3,545.0 um2, 268.7 mW).
 
 Own checks
 ----------

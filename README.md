@@ -10,7 +10,7 @@ fall in different banks. It is built as eight hardened bank partitions
 
 ![Routed top](doc/images/uoc_top_layout.png)
 
-The routed `uoc_top` (509.760 x 223.904 um, run top-17): two rows of four
+The routed `uoc_top` (509.760 x 223.904 um, run top-18): two rows of four
 banks face a 57.312 um spine that carries the ports' logic, the crossbar and
 the fill and store broadcasts. M5 and M6 are drawn in the spine and the
 channels, M7 over the banks; the banks show as their abstracts.
@@ -18,48 +18,49 @@ channels, M7 over the banks; the banks show as their abstracts.
 The design is not signed off. The bank passes its whole sign-off, also with
 the release bars (`signoff run signoff/uoc_bank.toml --release`: SIGNOFF PASS
 on the layout of run bank-28 and the constraints of commit 87f26ef). The top
-of run top-17 passes setup in every mode, routing, LVS, IR (1.40% against
-1.6% on each rail) and its clock checks, and its skew across the levels is
-40.2 ps. It misses hold by 1.7 ps on one input path at FF and the slew limit
-on 13 pins, and flat timing misses setup by 11.3 ps into bank 4, where the
-bank's timing view is optimistic (runs/top-17.rst). The top's whole sign-off
-ends SIGNOFF OPEN with those two items. Every open item
+of run top-18 passes setup and hold in every mode, routing, DRC, LVS, IR
+(1.40% against 1.6% on each rail) and its clock checks, and flat timing
+passes in every mode at SS and FF, with 58.7 ps of skew across the levels.
+It misses the slew limit on 20 pins at the crossbar (worst 0.447 ns against
+0.32 ns), where detailed routing took wires longer than the global route on
+which slew was repaired (runs/top-18.rst). The top's whole sign-off is open
+with that item alone. Every open item
 stands in `signoff/pending` with its figure and cause. The RTL is frozen at
 commit 3799fcf (doc/plan.rst, RTL freeze). Release 1.0 has not been made,
 because no clean `make signoff` has passed at both levels.
 
 ## Targets and results
 
-Figures of the top come from run top-17 (the flow of commit fce9350), and
-those of the bank from run bank-28.
+Figures of the top come from run top-18 (the flow of commit b300861) unless
+a row names run top-17, and those of the bank from run bank-28.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | setup at SS, bank | 1.111 ns, slack >= 0 | +21.4 ps, routed, every mode | bank-28, sign-off |
 | hold at SS and FF, bank | slack >= 0 | +33.4 ps at SS, +7.4 ps at FF | bank-28, sign-off |
-| setup at SS, top | 1.111 ns, slack >= 0 | passes in every mode, routed, after the Vt repair; flat -11.3 ps into bank 4, where the bank's timing view is optimistic | top-17, sign-off and flat timing |
-| hold at SS and FF, top | slack >= 0 | -1.7 ps at FF on one input path; flat passes (+1.6 ps at FF, +10.3 ps at SS) | top-17, sign-off and flat timing |
+| setup at SS, top | 1.111 ns, slack >= 0 | +21.3 ps in func and bist, routed, after the Vt repair; flat +2.0 ps | top-18, sign-off and flat timing |
+| hold at SS and FF, top | slack >= 0 | +8.4 ps at FF, +34.1 ps at SS; flat +6.5 ps at FF | top-18, sign-off and flat timing |
 | throughput | 8 operations a cycle | 8.000 | bench test=fetch |
 | fetch to decoded output | <= 7 cycles | 6 | bench test=fetch |
 | filter hit to flush | <= 7 cycles | 5 | bench test=flush |
 | fill rate into one bank | one a cycle | 1.000 | bench test=fills |
 | bank size | about 22,000 cells | 20,225 at synthesis, 22,283 routed | bank-07, bank-28 |
-| top size | about 17,000 cells | 10,846 at synthesis, 22,478 routed, 4,706 of them buffers for the 100 um wire limit | top-17 |
+| top size | about 17,000 cells | 10,846 at synthesis, 23,005 routed, 4,767 of them buffers for the 100 um wire limit | top-18 |
 | bank outline | 3:2 at 52% | 117.456 x 78.304 um, 52.4% at the start | bank-23 |
 | top outline | two rows of four, channels <= 10 um | 509.76 x 223.904 um, spine 57.312 um, channels 9.984 um | top-15 |
-| SLVT share | <= 25% of cells | 0% bank, 0.54% top (122 of 22,478) | bank-28, top-17 |
+| SLVT share | <= 25% of cells | 0% bank, 0.88% top (202 of 23,005) | bank-28, top-18 |
 | skew in the bank | <= 80 ps | 31.4 ps at SS, 28.0 ps at FF | bank-28 |
-| skew across the levels | <= 100 ps | 40.2 ps at SS, 40.1 ps at FF; run top-16 had 115.0 and 95.1 ps | top-17, flat timing |
-| port skew and clock pin slew, top | 55.6 ps, 60 ps at TT | 22.4 ps at SS, 28.1 ps at TT | top-17, sign-off |
+| skew across the levels | <= 100 ps | 58.7 ps at SS, 63.5 ps at FF; 40.2 and 40.1 ps in run top-17 | top-18, flat timing |
+| port skew and clock pin slew, top | 55.6 ps, 60 ps at TT | 19.8 ps at SS, 24.2 ps at TT | top-18, sign-off |
 | static IR drop, bank | 0.8% a rail | 0.359% VDD, 0.271% VSS (2.51 and 1.90 mV at TT) | bank-28, sign-off |
-| static IR drop, top | 1.6% a rail | 1.40% VDD, 1.40% VSS (9.83 and 9.79 mV at TT) | top-17, sign-off |
+| static IR drop, top | 1.6% a rail | 1.40% VDD, 1.40% VSS (9.83 and 9.79 mV at TT) | top-18, sign-off |
 | static IR drop, bank and top added | 2.4% a rail | at most 1.76% VDD and 1.67% VSS (bank 4) | bank-28 and top-17, scripts/ir_combined.py |
 | virus to fetch cell power | >= 1.5 | 3.30 for the whole cache (130.2 against 39.5 mW); 3.04 in u_bank_0 alone | bank-28 and top-17 netlists, scripts/power_ratio.sh |
-| slew, top | 0.32 ns | 13 pins over at SS (worst 0.510 ns); 49 in run top-16 | top-17, sign-off |
+| slew, top | 0.32 ns | 20 pins over at SS (worst 0.447 ns); 13 in run top-17, 49 in top-16 | top-18, sign-off |
 | scan chains | shift through every chain | bank 2 x 1,675, top 16 x 1,798 to 1,800, both on the routed netlists | scripts/scan_shift.sh, bank-28 and top-17 |
 | MBIST of the 64 macros | pass, and report a fault | passes through the TAP; an injected stuck-at bit in bank 5 is reported | bench test=mbist, RTL and gatesim |
 | DRC and LVS, bank | no marker | clean | bank-28, sign-off |
-| DRC and LVS, top | no marker | clean, and no routing marker | top-17, sign-off |
+| DRC and LVS, top | no marker | clean, and no routing marker | top-18, sign-off |
 | coverage | 90% lines and branches | 100% lines, 100% branches | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 control | top 29 and 18, bank 29 and 18 | sign-off mutants |
 
