@@ -172,7 +172,13 @@ left to hold::
     not applicable: frozen, antenna, rebuilt, faults, record
 
 Both rows were then removed, and the whole sign-off was run again without
-``--record`` on the same results (below). DRC ran on 235 of the 1,173
+``--record`` on the same results (``-j 10``, beside a CI trial), which
+ended::
+
+    SIGNOFF OPEN uoc_top (not signed off): 29 passed; open: electrical;
+    not applicable: frozen, antenna, rebuilt, faults
+
+Its record check compared 22 figures with runs/signoff.csv and passed. DRC ran on 235 of the 1,173
 windows, and 112,295 markers lay in the 18 rules that stock blocks break
 too. The run wrote its figures to runs/signoff.csv (23,005 cells of
 3,545.0 um2, 268.7 mW).
@@ -200,6 +206,8 @@ top's registers now arrive from 476.6 to 507.5 ps at SS (mean 487.8 ps)
 against the banks' 493.8 to 517.0 ps means. The new views made the path
 into bank 4 pass with the rest (+15.8 ps is the worst into any bank).
 
-Scan shift, the power ratio, the IR maps and the combined IR figure were
-not run again on these results, for lack of time in the session; their
-figures stay those of run top-17.
+Scan shift (``make scan-shift-top``) passes on the routed netlist of this
+run: 16 chains of 1,798 to 1,800 flops, 28,782 scan flops in all, every bit
+right. The power ratio, the IR maps, the combined IR figure and the hand-off
+views were not run again on these results, and their figures stay those of
+run top-17.

@@ -23,8 +23,8 @@ of run top-18 passes setup and hold in every mode, routing, DRC, LVS, IR
 passes in every mode at SS and FF, with 58.7 ps of skew across the levels.
 It misses the slew limit on 20 pins at the crossbar (worst 0.447 ns against
 0.32 ns), where detailed routing took wires longer than the global route on
-which slew was repaired (runs/top-18.rst). The top's whole sign-off is open
-with that item alone. Every open item
+which slew was repaired (runs/top-18.rst). The top's whole sign-off ends
+SIGNOFF OPEN with that item alone. Every open item
 stands in `signoff/pending` with its figure and cause. The RTL is frozen at
 commit 3799fcf (doc/plan.rst, RTL freeze). Release 1.0 has not been made,
 because no clean `make signoff` has passed at both levels.
@@ -57,7 +57,7 @@ a row names run top-17, and those of the bank from run bank-28.
 | static IR drop, bank and top added | 2.4% a rail | at most 1.76% VDD and 1.67% VSS (bank 4) | bank-28 and top-17, scripts/ir_combined.py |
 | virus to fetch cell power | >= 1.5 | 3.30 for the whole cache (130.2 against 39.5 mW); 3.04 in u_bank_0 alone | bank-28 and top-17 netlists, scripts/power_ratio.sh |
 | slew, top | 0.32 ns | 20 pins over at SS (worst 0.447 ns); 13 in run top-17, 49 in top-16 | top-18, sign-off |
-| scan chains | shift through every chain | bank 2 x 1,675, top 16 x 1,798 to 1,800, both on the routed netlists | scripts/scan_shift.sh, bank-28 and top-17 |
+| scan chains | shift through every chain | bank 2 x 1,675, top 16 x 1,798 to 1,800, both on the routed netlists | scripts/scan_shift.sh, bank-28 and top-18 |
 | MBIST of the 64 macros | pass, and report a fault | passes through the TAP; an injected stuck-at bit in bank 5 is reported | bench test=mbist, RTL and gatesim |
 | DRC and LVS, bank | no marker | clean | bank-28, sign-off |
 | DRC and LVS, top | no marker | clean, and no routing marker | top-18, sign-off |
