@@ -72,7 +72,57 @@ foreach inst [$block getInsts] {
 # parasitics are extracted, then hold without a margin.
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
+
+# insert_buffer needs the legalizer's grid, which detailed_placement sets up
+# without moving a cell.
+detailed_placement
 global_route -start_incremental
+
+# DETOURED NETS
+# repair_design buffers a net along its Steiner tree, so a detour of the
+# routed wire stays. In run top-19 a spine net with 88 um between its driver
+# and loads was routed 325 um long, and its loads kept 0.75 ns of slew after a
+# BUFx24 went in at the driver. The loads over the limit on the extraction
+# are therefore split off first, behind a buffer halfway between them and
+# their driver, so that each half is routed anew.
+proc eco_xy {pin} {
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+set violators $::env(REPORTS_DIR)/6_0_repair_slew_violators.rpt
+report_check_types -max_slew -violators > $violators
+set over [dict create]
+set report [open $violators]
+while {[gets $report line] >= 0} {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [get_property $pin direction] eq "input"} {
+      dict lappend over [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+}
+close $report
+set dbu [$block getDbUnitsPerMicron]
+dict for {net loads} $over {
+  set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    puts "repair_slew: $net has no single driving cell pin and is left to repair_design"
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  foreach load $loads {
+    lassign [eco_xy $load] load_x load_y
+    set x [expr {$x + $load_x / [llength $loads]}]
+    set y [expr {$y + $load_y / [llength $loads]}]
+  }
+  lassign [eco_xy $driver] driver_x driver_y
+  set location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
+  set net_args [expr {[llength $loads] > 1 ? [list -net $net] : {}}]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L {*}$net_args -load_pins $loads -location $location -buffer_name slew_split
+  puts [format "repair_slew: %s split, %d loads behind a buffer at (%.1f, %.1f)" $net [llength $loads] {*}$location]
+}
+
 repair_design -verbose
 set hold_buffers [get_lib_cells -quiet */HB*xp67_ASAP7_75t_L]
 if {[llength $hold_buffers]} {
