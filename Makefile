@@ -28,14 +28,18 @@ checks: bank-place
 
 ci: bench mutants early checks
 
-own-checks-bank: bank-final
+# The sign-off and the own checks take each level's final database as it
+# stands. The final stage writes a new GDS whenever it runs, and the top's
+# sign-off accepts a bank only on the GDS that the bank's own sign-off judged,
+# so neither runs the stage again.
+own-checks-bank: | $(BANK_RESULTS)/6_final.odb
 	$(MAKE) scan-shift-bank vt-mix-bank bank-skew power-ratio
 
-signoff-bank: bank-final bank-abstract bank-sram-power
+signoff-bank: bank-sram-power top-bank-views | $(BANK_RESULTS)/6_final.odb
 	signoff run signoff/uoc_bank.toml -j $(SIGNOFF_CORES)
 	$(MAKE) own-checks-bank
 
-own-checks-top: top-eco
+own-checks-top: | $(TOP_ECO_RESULTS)/6_final.odb
 	$(MAKE) scan-shift-top vt-mix-top flat-timing
 
 # The bank's skew report sets the top's clock balance, so it runs before the
