@@ -349,6 +349,16 @@ reads 1.406% on VDD and 1.401% on VSS, worst at a bank's supply node (run
 top-16), and 1.40% on each rail in run top-17. Added to the bank's own worst
 drop, that is at most 1.76% against 2.4% (run top-17).
 
+Run top-19 misses the top's share on VSS: 1.77% (VDD 1.60%), along the south
+ring under bank 5, where the decoded outputs' port and long-wire buffers
+sit. The ring is 4.992 um high. The lowest VDD strap on M8 runs inside it
+(y = 3.702 um), but the lowest VSS strap runs at y = 6.774 um, over the
+banks, where the ring's M5 pairs cannot reach it. The ring's cells therefore
+reach VSS along their followpins to the nearest channel. An M8 strap of
+each net inside the south and north ring is the next change to the grid,
+and it needs a new grid and a rebuild of the top. Added to a bank's own
+drop, the worst bank reads 1.76% against 2.4% (runs bank-29 and top-19).
+
 The first sign-off of the routed bank (run bank-22) read 2.08% of static drop
 on VDD and 1.62% on VSS, worst at the tag SRAMs, against the bank's 0.8%. Two
 causes added up. The M5 straps beside the SRAM columns were too sparse, which
@@ -409,7 +419,11 @@ crossbar. The routed top is therefore repaired in two steps
 (``make top-eco``):
 
 - A slew ECO (flow/uoc_top/repair_slew.tcl) repairs slew and capacitance to
-  the limits on the final extraction, and hold without a margin. Only new
+  the limits on the final extraction, and hold without a margin. Since
+  repair_design buffers along a net's Steiner tree, it cannot see a detour
+  of the routed wire, so the loads over the limit are first split off behind
+  a buffer halfway to their driver. In run top-19 that took the top from 35
+  slew misses to none, where repair_design alone had left 14. Only new
   and resized cells may move, and only the nets whose pins changed or moved
   lose their wires and are routed again, globally and then in detail; every
   other wire stays. An earlier trial on run top-17 that routed the whole die

@@ -10,70 +10,68 @@ fall in different banks. It is built as eight hardened bank partitions
 
 ![Routed top](doc/images/uoc_top_layout.png)
 
-The routed `uoc_top` (509.760 x 223.904 um, run top-18): two rows of four
+The routed `uoc_top` (509.760 x 223.904 um, run top-19): two rows of four
 banks face a 57.312 um spine that carries the ports' logic, the crossbar and
 the fill and store broadcasts. M5 and M6 are drawn in the spine and the
 channels, M7 over the banks; the banks show as their abstracts.
 
-The design is not signed off. The bank passes its whole sign-off, also with
-the release bars (`signoff run signoff/uoc_bank.toml --release`: SIGNOFF PASS
-on the layout of run bank-28 and the constraints of commit 87f26ef). The top
-of run top-18 passes setup and hold in every mode, routing, DRC, LVS, IR
-(1.40% against 1.6% on each rail) and its clock checks, and flat timing
-passes in every mode at SS and FF, with 58.7 ps of skew across the levels.
-It misses the slew limit on 20 pins at the crossbar (worst 0.447 ns against
-0.32 ns), where detailed routing took wires longer than the global route on
-which slew was repaired (runs/top-18.rst). The top's whole sign-off ends
-SIGNOFF OPEN with that item alone. Every open item
-stands in `signoff/pending` with its figure and cause. The RTL is frozen at
-commit 3799fcf (doc/plan.rst, RTL freeze). Release 1.0 has not been made,
-because no clean `make signoff` has passed at both levels.
+The design is not signed off. The bank passes its whole sign-off (SIGNOFF
+PASS on the layout of run bank-29, which repeats bank-28, in a clean build;
+the release bars passed on bank-28 and the constraints of commit 87f26ef).
+The top of run top-19, built in the same clean build, passes setup and hold
+in every mode (+14.9 ps at SS, +11.2 ps at FF), slew, capacitance, routing,
+DRC, LVS and its clock checks. Flat timing passes in every mode at SS and
+FF, with 62.6 ps of skew across the levels. The top misses the static IR
+limit on VSS, 1.77% against 1.6% along the south ring under bank 5 (VDD
+1.60%), now that the sign-off counts the banks' power (runs/top-19.rst).
+That is the one open item in `signoff/pending`. The RTL is frozen at commit
+3799fcf (doc/plan.rst, RTL freeze). Release 1.0 has not been made.
 
-The first clean `make signoff` (commit 405d614, on a machine where detailed
-routing takes 2.4 times as long as before) rebuilt the bank to the layout of
-run bank-28, and its whole sign-off again gave SIGNOFF PASS with the record
-compared (run bank-29). The target then stopped at the top for want of a
-make rule for the top's final database, which is now added. The top's flow,
-restarted by hand in the same build folder, reached global routing with no
-overflow and -56.0 ps of setup at SS, and its detailed routing had not ended
-when this was written (run top-19). The slew ECO that now opens the repair
-after routing (`make top-eco`, flow/uoc_top/repair_slew.tcl) has not yet run
-on the top, so the crossbar slew pins of run top-18 stand as the open item.
-On this machine the whole target needs about ten hours, against the five
-that the plan aims at.
+The clean `make signoff` began at commit 405d614. The bank's flow and
+sign-off passed (run bank-29), and the target stopped at the top for want
+of a make rule, added in 9e3bc0f. The top's flow was then run by hand in
+the same build folder over two sessions, since the first ended during
+detailed routing (run top-19). A second slew ECO that splits detoured nets
+(commit 0347445) took the crossbar slew misses of runs top-16 to top-18 to
+none. The top's sign-off first found no bank run on the bank's GDS, because
+the own checks ran the bank's final stage again and rewrote its GDS after
+the bank's sign-off; the own checks now take the databases as they stand
+(commit 51bf29e). On this machine the whole target needs about eight and a
+half hours, against the five that the plan aims at.
 
 ## Targets and results
 
-Figures of the top come from run top-18 (the flow of commit b300861) unless
-a row names run top-17, and those of the bank from run bank-28.
+Figures of the top come from run top-19 (the flow of commit 51bf29e) unless
+a row names another run, and those of the bank from run bank-28, whose
+layout run bank-29 rebuilt.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | setup at SS, bank | 1.111 ns, slack >= 0 | +21.4 ps, routed, every mode | bank-28, sign-off |
 | hold at SS and FF, bank | slack >= 0 | +33.4 ps at SS, +7.4 ps at FF | bank-28, sign-off |
-| setup at SS, top | 1.111 ns, slack >= 0 | +21.3 ps in func and bist, routed, after the Vt repair; flat +2.0 ps | top-18, sign-off and flat timing |
-| hold at SS and FF, top | slack >= 0 | +8.4 ps at FF, +34.1 ps at SS; flat +6.5 ps at FF | top-18, sign-off and flat timing |
+| setup at SS, top | 1.111 ns, slack >= 0 | +14.9 ps in func and bist, routed, after the Vt repair; flat +8.0 ps | top-19, sign-off and flat timing |
+| hold at SS and FF, top | slack >= 0 | +11.2 ps at FF, +37.8 ps at SS; flat +6.5 ps at FF | top-19, sign-off and flat timing |
 | throughput | 8 operations a cycle | 8.000 | bench test=fetch |
 | fetch to decoded output | <= 7 cycles | 6 | bench test=fetch |
 | filter hit to flush | <= 7 cycles | 5 | bench test=flush |
 | fill rate into one bank | one a cycle | 1.000 | bench test=fills |
 | bank size | about 22,000 cells | 20,225 at synthesis, 22,283 routed | bank-07, bank-28 |
-| top size | about 17,000 cells | 10,846 at synthesis, 23,005 routed, 4,767 of them buffers for the 100 um wire limit | top-18 |
+| top size | about 17,000 cells | 10,854 at synthesis, 24,036 routed, most of the growth buffers for the 100 um wire limit | top-19 |
 | bank outline | 3:2 at 52% | 117.456 x 78.304 um, 52.4% at the start | bank-23 |
 | top outline | two rows of four, channels <= 10 um | 509.76 x 223.904 um, spine 57.312 um, channels 9.984 um | top-15 |
-| SLVT share | <= 25% of cells | 0% bank, 0.88% top (202 of 23,005) | bank-28, top-18 |
+| SLVT share | <= 25% of cells | 0% bank, 1.71% top (411 of 24,036) | bank-28, top-19 |
 | skew in the bank | <= 80 ps | 31.4 ps at SS, 28.0 ps at FF | bank-28 |
-| skew across the levels | <= 100 ps | 58.7 ps at SS, 63.5 ps at FF; 40.2 and 40.1 ps in run top-17 | top-18, flat timing |
+| skew across the levels | <= 100 ps | 62.6 ps at SS, 58.1 ps at FF | top-19, flat timing |
 | port skew and clock pin slew, top | 55.6 ps, 60 ps at TT | 19.8 ps at SS, 24.2 ps at TT | top-18, sign-off |
 | static IR drop, bank | 0.8% a rail | 0.359% VDD, 0.271% VSS (2.51 and 1.90 mV at TT) | bank-28, sign-off |
-| static IR drop, top | 1.6% a rail | 1.40% VDD, 1.40% VSS (9.83 and 9.79 mV at TT) | top-18, sign-off |
-| static IR drop, bank and top added | 2.4% a rail | at most 1.76% VDD and 1.67% VSS (bank 4) | bank-28 and top-17, scripts/ir_combined.py |
+| static IR drop, top | 1.6% a rail | 1.60% VDD, 1.77% VSS (11.2 and 12.4 mV at TT), VSS over the limit; 1.40% on each rail in run top-18 | top-19, sign-off |
+| static IR drop, bank and top added | 2.4% a rail | at most 1.76% VDD and 1.67% VSS at a bank (bank 4), and the top's own 1.77% VSS | bank-29 and top-19, scripts/ir_combined.py |
 | virus to fetch cell power | >= 1.5 | 3.30 for the whole cache (130.2 against 39.5 mW); 3.04 in u_bank_0 alone | bank-28 and top-17 netlists, scripts/power_ratio.sh |
-| slew, top | 0.32 ns | 20 pins over at SS (worst 0.447 ns); 13 in run top-17, 49 in top-16 | top-18, sign-off |
-| scan chains | shift through every chain | bank 2 x 1,675, top 16 x 1,798 to 1,800, both on the routed netlists | scripts/scan_shift.sh, bank-28 and top-18 |
+| slew, top | 0.32 ns | no pin over in any mode or corner; 20 in run top-18 | top-19, sign-off |
+| scan chains | shift through every chain | bank 2 x 1,675, top 16 x 1,798 to 1,800, both on the routed netlists | scripts/scan_shift.sh, bank-28 and top-19 |
 | MBIST of the 64 macros | pass, and report a fault | passes through the TAP; an injected stuck-at bit in bank 5 is reported | bench test=mbist, RTL and gatesim |
 | DRC and LVS, bank | no marker | clean | bank-28, sign-off |
-| DRC and LVS, top | no marker | clean, and no routing marker | top-18, sign-off |
+| DRC and LVS, top | no marker | clean, and no routing marker | top-19, sign-off |
 | coverage | 90% lines and branches | 100% lines, 100% branches | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 control | top 29 and 18, bank 29 and 18 | sign-off mutants |
 
