@@ -96,8 +96,9 @@ top setup TNS                 -451.1 ps                 -343.4 ps
 With all three corners loaded, the committed top file gives -41.36 ps and
 -343.4 ps as well, so ``write_sdc`` drops nothing.
 
-``make views`` was run once on the databases of runs bank-28 and top-14, at
-two sessions of one thread at a time, in 10 min 51 s. The bank took 6 min
+``make views`` was run on the databases of runs bank-28 and top-14, at
+two sessions of one thread at a time, in 10 min 51 s, and again on those of
+runs bank-29 and top-19 in 10 min 11 s, beside the top's sign-off. The bank took 6 min
 21 s, most of it in the bist session, which traces the MBIST select through
 the netlist, and the top 4 min 30 s.
 
@@ -194,22 +195,22 @@ build.
 clock   level     corner  mean arrival at    port register farthest  run
                           the registers      from the mean
 ======  ========  ======  =================  ======================  =======
-clk     uoc_top   SS      487.8 ps           19.8 ps                 top-18
-clk     uoc_top   TT      370.9 ps           16.7 ps                 top-18
-clk     uoc_top   FF      304.0 ps           15.0 ps                 top-18
-tck     uoc_top   SS      115.8 ps           13.8 ps                 top-18
-tck     uoc_top   TT      90.1 ps            9.7 ps                  top-18
-tck     uoc_top   FF      75.4 ps            7.2 ps                  top-18
+clk     uoc_top   SS      486.1 ps           19.5 ps                 top-19
+clk     uoc_top   TT      370.7 ps           18.2 ps                 top-19
+clk     uoc_top   FF      304.5 ps           17.7 ps                 top-19
+tck     uoc_top   SS      114.5 ps           13.1 ps                 top-19
+tck     uoc_top   TT      88.6 ps            8.8 ps                  top-19
+tck     uoc_top   FF      74.1 ps            6.6 ps                  top-19
 clk     uoc_bank  SS      231.0 ps           18.3 ps                 bank-28
 clk     uoc_bank  TT      175.9 ps           16.8 ps                 bank-28
 clk     uoc_bank  FF      145.0 ps           16.6 ps                 bank-28
 ======  ========  ======  =================  ======================  =======
 
 Sign-off allows 55.6 ps of port register offset on ``clk`` (5% of the
-period), and the top passes with 19.8 ps at SS. Skew is 31.4 ps inside the
+period), and the top passes with 19.5 ps at SS (run top-19). Skew is 31.4 ps inside the
 bank at SS (limit 80 ps, run bank-28) and 62.6 ps across the levels at SS
 (limit 100 ps), 58.1 ps at FF (run top-19, flat timing). Clock pin slew is
-at most 24.2 ps at TT (limit 60 ps). The bank times are from the
+at most 25.6 ps at TT (limit 60 ps, run top-19). The bank times are from the
 bank's own clock pin, and the bank's arrival inside the top adds the top's
 trunk.
 

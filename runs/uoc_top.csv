@@ -17,4 +17,4 @@ top-15,2026-12-20,sign-off,-0.034,-0.502,0.008,0,0,2492.9,18717,"rebuilt from th
 top-16,2026-12-20,sign-off of timing power ir and routing,-0.073,-3.952,-0.009,0,6,,,"no rows within 2.7 um of a bank's long edges; slew and capacitance repaired at global routing with 30% and 20% margins; IR VDD 1.406%, VSS 1.401% (pass); 49 slew pins; 6 routing markers at the fill port region's edge; fill port clock about 100 ps late on the global routes; flat setup -162.6 ps, hold -14.7 ps FF, skew across levels 115.0 ps; drc and lvs not run"
 top-17,2026-12-21,sign-off,0.007,0,-0.0017,0,0,3441.7,22478,"rebuilt from detailed placement: trunk repeaters at most 50 um apart, fill port region dropped before legalization, no wire over 100 um at global routing (4,706 buffers); detailed route clean in 7 rounds; Vt repair after routing (59 cells to SLVT) reading the final SPEF; sign-off OPEN with slack (hold -1.7 ps FF, one input path) and electrical (13 slew pins) open; drc, lvs, routing, ir (VDD 1.40%, VSS 1.40%), clocks pass; flat setup -11.3 ps into bank 4, skew across levels 40.2 ps SS, 40.1 ps FF"
 top-18,2026-12-21,sign-off,0.021,0,0.0084,0,0,3545.0,23005,"rebuilt from the tree of run top-17: bank views at 100 ps input transition, test_mode port buffer, input hold repaired 10 ps early in the flow, repaired nets routed incrementally and slew, capacitance and hold repaired again on the final global routes (312 buffers); detailed route clean in 9 rounds; Vt repair 72 cells; sign-off: slack passes in every mode, electrical open with 20 slew pins (worst 0.447 ns) at the crossbar; drc, lvs, routing, ir (VDD 1.40%, VSS 1.40%), clocks pass; flat timing passes in every mode, skew across levels 58.7 ps SS, 63.5 ps FF"
-top-19,2026-12-21,global route,-0.056,-1.112,0.0107,0,,,24022,"first clean make signoff (bank-29 views), top flow started by hand after a missing make rule; tree: setup +5.5 ps, 646 hold buffers; global route 2 h 9 min at 4 threads: 4,989 + 535 buffers for slew and 100 um wires, no overflow, worst path u_lookup_1.head_valid into bank 7 req_tag; detailed routing started, not finished in the session"
+top-19,2026-12-21,sign-off,0.0149,0,0.0112,0,0,3721.2,24036,"first clean make signoff (bank-29 views), top flow run by hand in the clean build over two sessions; global route 2 h 9 min (4,989 + 535 buffers), no overflow, -56.0 ps; detailed route clean in 5 rounds (67 min); slew ECO split 20 detoured nets before repair_design (first ECO without the split left 10 slew pins), no marker, no slew pin after extraction; Vt repair 217 cells; sign-off FAIL on ir alone: VSS 1.77% (VDD 1.60%) along the south ring, whose VSS meets no M8 strap; slack, electrical, drc, lvs, routing, clocks, levels pass; flat timing passes in every mode, skew across levels 62.6 ps SS, 58.1 ps FF"

@@ -62,11 +62,11 @@ layout run bank-29 rebuilt.
 | SLVT share | <= 25% of cells | 0% bank, 1.71% top (411 of 24,036) | bank-28, top-19 |
 | skew in the bank | <= 80 ps | 31.4 ps at SS, 28.0 ps at FF | bank-28 |
 | skew across the levels | <= 100 ps | 62.6 ps at SS, 58.1 ps at FF | top-19, flat timing |
-| port skew and clock pin slew, top | 55.6 ps, 60 ps at TT | 19.8 ps at SS, 24.2 ps at TT | top-18, sign-off |
+| port skew and clock pin slew, top | 55.6 ps, 60 ps at TT | 19.5 ps at SS, 25.6 ps at TT | top-19, sign-off |
 | static IR drop, bank | 0.8% a rail | 0.359% VDD, 0.271% VSS (2.51 and 1.90 mV at TT) | bank-28, sign-off |
 | static IR drop, top | 1.6% a rail | 1.60% VDD, 1.77% VSS (11.2 and 12.4 mV at TT), VSS over the limit; 1.40% on each rail in run top-18 | top-19, sign-off |
 | static IR drop, bank and top added | 2.4% a rail | at most 1.76% VDD and 1.67% VSS at a bank (bank 4), and the top's own 1.77% VSS | bank-29 and top-19, scripts/ir_combined.py |
-| virus to fetch cell power | >= 1.5 | 3.30 for the whole cache (130.2 against 39.5 mW); 3.04 in u_bank_0 alone | bank-28 and top-17 netlists, scripts/power_ratio.sh |
+| virus to fetch cell power | >= 1.5 | 3.33 for the whole cache (134.3 against 40.3 mW); 3.04 in u_bank_0 alone | bank-29 and top-19 netlists, bank-28 alone, scripts/power_ratio.sh |
 | slew, top | 0.32 ns | no pin over in any mode or corner; 20 in run top-18 | top-19, sign-off |
 | scan chains | shift through every chain | bank 2 x 1,675, top 16 x 1,798 to 1,800, both on the routed netlists | scripts/scan_shift.sh, bank-28 and top-19 |
 | MBIST of the 64 macros | pass, and report a fault | passes through the TAP; an injected stuck-at bit in bank 5 is reported | bench test=mbist, RTL and gatesim |
