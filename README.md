@@ -23,7 +23,7 @@ in every mode (+14.9 ps at SS, +11.2 ps at FF), slew, capacitance, routing,
 DRC, LVS and its clock checks. Flat timing passes in every mode at SS and
 FF, with 62.6 ps of skew across the levels. The top misses the static IR
 limit on VSS, 1.77% against 1.6% along the south ring under bank 5 (VDD
-1.60%), now that the sign-off counts the banks' power (runs/top-19.rst).
+1.60%), because the ring's VSS meets no M8 strap (runs/top-19.rst).
 That is the one open item in `signoff/pending`. The RTL is frozen at commit
 3799fcf (doc/plan.rst, RTL freeze). Release 1.0 has not been made.
 
@@ -31,12 +31,12 @@ The clean `make signoff` began at commit 405d614. The bank's flow and
 sign-off passed (run bank-29), and the target stopped at the top for want
 of a make rule, added in 9e3bc0f. The top's flow was then run by hand in
 the same build folder over two sessions, since the first ended during
-detailed routing (run top-19). A second slew ECO that splits detoured nets
-(commit 0347445) took the crossbar slew misses of runs top-16 to top-18 to
-none. The top's sign-off first found no bank run on the bank's GDS, because
-the own checks ran the bank's final stage again and rewrote its GDS after
-the bank's sign-off; the own checks now take the databases as they stand
-(commit 51bf29e). On this machine the whole target needs about eight and a
+detailed routing (run top-19). The slew ECO now splits detoured nets before
+its repair (commit 0347445), which took the crossbar slew misses of runs
+top-16 to top-18 to none. The top's sign-off first found no bank run on the
+bank's GDS, because the own checks ran the bank's final stage again and
+rewrote its GDS after the bank's sign-off. The own checks now take the
+databases as they stand (commit 51bf29e). On this machine the whole target needs about eight and a
 half hours, against the five that the plan aims at.
 
 ## Targets and results
