@@ -100,6 +100,8 @@ $(TOP_RESULTS)/6_final.odb:
 # (flow/uoc_top/repair_slew.tcl), and the final stage again for a new
 # extraction; then LVT cells swapped to SLVT on those wires. A swap keeps the
 # cell's footprint and pins, so no wire moves (flow/uoc_top/repair_vt.tcl).
+# Last, the ring's M6 supply lines are joined to the M8 mesh on free M7
+# tracks (flow/uoc_top/ring_supply.tcl), which moves no signal wire either.
 # The eco results are the top's final ones.
 TOP_ECO = eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/uoc_top/$(TOP_ECO)
@@ -113,6 +115,8 @@ top-eco: top-bank-views | $(TOP_RESULTS)/6_final.odb
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) do-6_final.sdc do-6_report
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_repair_vt \
 	  run RUN_SCRIPT=flow/uoc_top/repair_vt.tcl
+	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_ring_supply \
+	  run RUN_SCRIPT=flow/uoc_top/ring_supply.tcl
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) do-6_final.sdc do-6_report
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) do-gds
 
