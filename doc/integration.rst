@@ -195,22 +195,22 @@ build.
 clock   level     corner  mean arrival at    port register farthest  run
                           the registers      from the mean
 ======  ========  ======  =================  ======================  =======
-clk     uoc_top   SS      486.1 ps           19.5 ps                 top-19
-clk     uoc_top   TT      370.7 ps           18.2 ps                 top-19
-clk     uoc_top   FF      304.5 ps           17.7 ps                 top-19
-tck     uoc_top   SS      114.5 ps           13.1 ps                 top-19
-tck     uoc_top   TT      88.6 ps            8.8 ps                  top-19
-tck     uoc_top   FF      74.1 ps            6.6 ps                  top-19
+clk     uoc_top   SS      486.1 ps           19.5 ps                 top-20
+clk     uoc_top   TT      370.7 ps           18.2 ps                 top-20
+clk     uoc_top   FF      304.5 ps           17.7 ps                 top-20
+tck     uoc_top   SS      114.5 ps           13.1 ps                 top-20
+tck     uoc_top   TT      88.6 ps            8.8 ps                  top-20
+tck     uoc_top   FF      74.1 ps            6.6 ps                  top-20
 clk     uoc_bank  SS      231.0 ps           18.3 ps                 bank-28
 clk     uoc_bank  TT      175.9 ps           16.8 ps                 bank-28
 clk     uoc_bank  FF      145.0 ps           16.6 ps                 bank-28
 ======  ========  ======  =================  ======================  =======
 
 Sign-off allows 55.6 ps of port register offset on ``clk`` (5% of the
-period), and the top passes with 19.5 ps at SS (run top-19). Skew is 31.4 ps inside the
+period), and the top passes with 19.5 ps at SS (run top-20). Skew is 31.4 ps inside the
 bank at SS (limit 80 ps, run bank-28) and 62.6 ps across the levels at SS
-(limit 100 ps), 58.1 ps at FF (run top-19, flat timing). Clock pin slew is
-at most 25.6 ps at TT (limit 60 ps, run top-19). The bank times are from the
+(limit 100 ps), 58.1 ps at FF (run top-20, flat timing). Clock pin slew is
+at most 25.6 ps at TT (limit 60 ps, run top-20). The bank times are from the
 bank's own clock pin, and the bank's arrival inside the top adds the top's
 trunk.
 
@@ -246,14 +246,17 @@ every 3.072 um, half the period of the banks' M6 supply straps, so that the
 M8 straps lie over them. That gives each net eight straps in every bump pitch
 and about a third of each layer. The banks' straps are joined to M8 by V6 and
 V7 stacks, so M7 carries vias only, and the spine, channels and ring carry M5
-straps, with M6 straps in the spine as well.
+straps, with M6 straps in the spine as well. The ring at the die edge has an
+M6 line of each net along its rows, joined to the M8 strap of its net by V6
+and V7 stacks on free M7 tracks. The south ring also holds an M8 VSS strap
+1.42 um wide, from y = 0.261 to 1.682 um, joined to every M9 VSS strap.
 
 The specification allows 3% of static drop at 1.25 times the power of the
 virus workload, shared out as 1.6% at the top and 0.8% in the bank at the
 measured power. The virus workload draws 261.6 mW at TT (run top-13), about
 374 mA at 0.70 V, or 15 mA a bump. The bank reads 0.359% on VDD and 0.271% on
-VSS (run bank-28) and the top 1.60% on VDD and 1.77% on VSS (run top-19,
-271.8 mW with the banks), over its share on VSS (Known limits).
+VSS (run bank-28) and the top 1.403% on VDD and 1.400% on VSS (run top-20,
+271.8 mW with the banks).
 
 Layers
 ------
@@ -373,8 +376,8 @@ An MBIST run goes as follows:
 Known limits
 ------------
 
-The first row stands in ``signoff/pending`` until a sign-off run passes it.
-The figures are those of run top-19.
+No item stands in ``signoff/pending``. These figures carry the least margin
+or rest on estimates.
 
 .. list-table::
    :header-rows: 1
@@ -384,12 +387,19 @@ The figures are those of run top-19.
      - figure
      - run
    * - IR drop, top
-     - 1.77% on VSS against 1.6% along the south ring under bank 5, 1.60% on
-       VDD; the ring's VSS reaches the mesh only through its followpins to
-       the channels
-     - top-19
+     - 1.403% on VDD and 1.400% on VSS against 1.6%, worst at the supply
+       nodes of banks 4 and 0; estimates, because the SRAM views are abstract
+     - top-20
    * - IR drop, levels added
-     - at most 1.76% VDD and 1.67% VSS at a bank with its own drop added,
-       against 2.4%, estimates on the sign-off command's one-node model of
-       each bank
-     - top-19 and bank-29
+     - at most 1.76% VDD (bank 4) and 1.67% VSS (bank 0) with each bank's own
+       drop added, against 2.4%, estimates on the sign-off command's one-node
+       model of each bank
+     - top-20 and bank-29
+   * - setup at SS, top
+     - +14.9 ps, on the decoded output ``dec1_ops[137]`` behind the reset
+       synchronizer's output gating; flat timing +7.9 ps, from the port
+       ``fetch0_addr[13]`` into lookup port 0's skid buffer
+     - top-20
+   * - hold at FF, top
+     - +11.2 ps on the fill data register; flat timing +6.5 ps
+     - top-20

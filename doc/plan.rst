@@ -349,15 +349,31 @@ reads 1.406% on VDD and 1.401% on VSS, worst at a bank's supply node (run
 top-16), and 1.40% on each rail in run top-17. Added to the bank's own worst
 drop, that is at most 1.76% against 2.4% (run top-17).
 
-Run top-19 misses the top's share on VSS: 1.77% (VDD 1.60%), along the south
+Run top-19 missed the top's share on VSS: 1.77% (VDD 1.60%), along the south
 ring under bank 5, where the decoded outputs' port and long-wire buffers
-sit. The ring is 4.992 um high. The lowest VDD strap on M8 runs inside it
-(y = 3.702 um), but the lowest VSS strap runs at y = 6.774 um, over the
-banks, where the ring's M5 pairs cannot reach it. The ring's cells therefore
-reach VSS along their followpins to the nearest channel. An M8 strap of
-each net inside the south and north ring is the next change to the grid,
-and it needs a new grid and a rebuild of the top. Added to a bank's own
-drop, the worst bank reads 1.76% against 2.4% (runs bank-29 and top-19).
+sit. The ring is 4.992 um high and holds two M6 supply lines along its rows,
+VDD at y = 1.424 um and VSS at y = 1.808 um. The M8 pattern is set by the
+banks' M6 straps, so the south ring holds one M8 strap, of VDD, centred at
+y = 3.702 um, and the lowest VSS strap runs at y = 6.774 um, over the banks.
+pdngen joins only crossing shapes, so neither ring line met an M8 strap of its
+net, and the ring's cells reached the mesh only through the channels, up to
+58 um away. The north ring has the same fault on VDD.
+
+The repair after routing therefore ends with a ring supply stage
+(flow/uoc_top/ring_supply.tcl). Each ring line that no M8 strap of its net
+covers is joined to the nearest M8 strap of its net inside the ring by
+single-cut V6 and V7 stacks, two rows each, on M7 tracks that the routed
+wires leave free, at most one stack on every eighth track. Where the ring has
+no strap of the net, one is added in its free M8 band (VSS in the south ring,
+1.42 um wide, 1.02 um from the VDD strap against the deck's 1 um) with a V8
+array at every M9 strap of its net. On run top-19's database the stage placed
+2,858 stacks and no signal wire moved, and static IR reads 1.403% on VDD and
+1.400% on VSS, worst at the supply nodes of banks 4 and 0 (run top-20). A
+new grid pattern that put both nets' M8 straps in the rings would need a new
+floorplan and a new route of the whole top, which is why the stage runs on
+the routed database. Added to a bank's own drop, the worst bank reads
+1.76% on VDD (bank 4) and 1.67% on VSS (bank 0) against 2.4% (runs bank-29
+and top-20).
 
 The first sign-off of the routed bank (run bank-22) read 2.08% of static drop
 on VDD and 1.62% on VSS, worst at the tag SRAMs, against the bank's 0.8%. Two
@@ -415,8 +431,8 @@ Repair after routing
 Slew, capacitance and hold are repaired at global routing, last on the final
 routes, with margins of 30% and 20%. Detailed routing still takes some nets
 longer than their global routes: in run top-18 it left 20 slew misses at the
-crossbar. The routed top is therefore repaired in two steps
-(``make top-eco``):
+crossbar. The routed top is therefore repaired in two steps, and its ring
+supply is completed in a third (``make top-eco``):
 
 - A slew ECO (flow/uoc_top/repair_slew.tcl) repairs slew and capacitance to
   the limits on the final extraction, and hold without a margin. Since
@@ -432,6 +448,10 @@ crossbar. The routed top is therefore repaired in two steps
 - After a new extraction, the last setup misses are closed by swapping LVT
   cells to SLVT (flow/uoc_top/repair_vt.tcl). The two flavours share
   footprint and pins, so no wire moves.
+- The ring supply stage (flow/uoc_top/ring_supply.tcl, see Power) adds V6
+  and V7 stacks on free M7 tracks and an M8 strap in the south ring. It
+  touches no signal wire, so the final stage's extraction after it differs
+  from the one before only in the coupling to the new supply shapes.
 
 RTL freeze
 ----------

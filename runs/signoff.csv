@@ -33,8 +33,8 @@ uoc_top,exceptions,15
 uoc_top,hold_slack_ns,0.011229
 uoc_top,max_delays_ns,5.111
 uoc_top,period_ns,1.111
-uoc_top,power_mw,271.779
-uoc_top,setup_slack_ns,0.014946
+uoc_top,power_mw,271.78
+uoc_top,setup_slack_ns,0.014928
 uoc_top,synth_cells,10846
 uoc_top,timed_endpoints,25063
 uoc_top,wire_length_um,946367

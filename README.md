@@ -10,38 +10,39 @@ fall in different banks. It is built as eight hardened bank partitions
 
 ![Routed top](doc/images/uoc_top_layout.png)
 
-The routed `uoc_top` (509.760 x 223.904 um, run top-19): two rows of four
+The routed `uoc_top` (509.760 x 223.904 um, run top-20): two rows of four
 banks face a 57.312 um spine that carries the ports' logic, the crossbar and
 the fill and store broadcasts. M5 and M6 are drawn in the spine and the
 channels, M7 over the banks; the banks show as their abstracts.
 
-The design is not signed off. The bank passes its whole sign-off (SIGNOFF
-PASS on the layout of run bank-29, which repeats bank-28, in a clean build;
-the release bars passed on bank-28 and the constraints of commit 87f26ef).
-The top of run top-19, built in the same clean build, passes setup and hold
-in every mode (+14.9 ps at SS, +11.2 ps at FF), slew, capacitance, routing,
-DRC, LVS and its clock checks. Flat timing passes in every mode at SS and
-FF, with 62.6 ps of skew across the levels. The top misses the static IR
-limit on VSS, 1.77% against 1.6% along the south ring under bank 5 (VDD
-1.60%), because the ring's VSS meets no M8 strap (runs/top-19.rst).
-That is the one open item in `signoff/pending`. The RTL is frozen at commit
-3799fcf (doc/plan.rst, RTL freeze). Release 1.0 has not been made.
+Both levels are signed off. The bank's whole sign-off gives SIGNOFF PASS on
+the layout of run bank-29, which repeats bank-28, and so does its release
+run (`signoff run --release`). The top of run top-20 gives SIGNOFF PASS in
+its whole sign-off, with setup and hold met in every mode (+14.9 ps at SS,
++11.2 ps at FF), static IR at 1.403% on VDD and 1.400% on VSS against 1.6%,
+and slew, capacitance, routing, DRC, LVS and its clock checks clean. Flat
+timing passes in every mode at SS and FF, with 62.6 ps of skew across the
+levels, and scan shifts through all 16 chains. `signoff/pending` is empty.
+The RTL is frozen at commit 3799fcf (doc/plan.rst, RTL freeze).
 
-The clean `make signoff` began at commit 405d614. The bank's flow and
-sign-off passed (run bank-29), and the target stopped at the top for want
-of a make rule, added in 9e3bc0f. The top's flow was then run by hand in
-the same build folder over two sessions, since the first ended during
-detailed routing (run top-19). The slew ECO now splits detoured nets before
-its repair (commit 0347445), which took the crossbar slew misses of runs
-top-16 to top-18 to none. The top's sign-off first found no bank run on the
-bank's GDS, because the own checks ran the bank's final stage again and
-rewrote its GDS after the bank's sign-off. The own checks now take the
-databases as they stand (commit 51bf29e). On this machine the whole target needs about eight and a
-half hours, against the five that the plan aims at.
+Both layouts come from one clean build folder, begun with `make signoff` in
+a fresh clone of commit 405d614. It is not one uninterrupted run of the
+target. The bank's flow and sign-off passed in it (run bank-29), but the
+target stopped at the top for want of a make rule (added in 9e3bc0f), and
+the top's flow was then run by hand in the same folder over two sessions,
+with the slew ECO that splits detoured nets (commit 0347445) and the fix
+that keeps the final stages from running again after sign-off (51bf29e).
+That layout (run top-19) missed static IR on VSS, 1.77%, along the south
+ring, whose M6 supply lines met no M8 strap of their net. The ring supply
+stage (commit 3131992), now the last step of the repair after routing, was
+then run on it with the same commands that `make top-eco` runs, and gave
+run top-20. On this machine the whole target needs about eight and a half
+hours, against the five that the plan aims at, and no single run of it has
+gone from start to end.
 
 ## Targets and results
 
-Figures of the top come from run top-19 (the flow of commit 51bf29e) unless
+Figures of the top come from run top-20 (the flow of commit 3131992) unless
 a row names another run, and those of the bank from run bank-28, whose
 layout run bank-29 rebuilt.
 
@@ -49,29 +50,29 @@ layout run bank-29 rebuilt.
 |---|---|---|---|
 | setup at SS, bank | 1.111 ns, slack >= 0 | +21.4 ps, routed, every mode | bank-28, sign-off |
 | hold at SS and FF, bank | slack >= 0 | +33.4 ps at SS, +7.4 ps at FF | bank-28, sign-off |
-| setup at SS, top | 1.111 ns, slack >= 0 | +14.9 ps in func and bist, routed, after the Vt repair; flat +8.0 ps | top-19, sign-off and flat timing |
-| hold at SS and FF, top | slack >= 0 | +11.2 ps at FF, +37.8 ps at SS; flat +6.5 ps at FF | top-19, sign-off and flat timing |
+| setup at SS, top | 1.111 ns, slack >= 0 | +14.9 ps in func and bist, routed, after the Vt repair; flat +7.9 ps | top-20, sign-off and flat timing |
+| hold at SS and FF, top | slack >= 0 | +11.2 ps at FF, +37.8 ps at SS; flat +6.5 ps at FF | top-20, sign-off and flat timing |
 | throughput | 8 operations a cycle | 8.000 | bench test=fetch |
 | fetch to decoded output | <= 7 cycles | 6 | bench test=fetch |
 | filter hit to flush | <= 7 cycles | 5 | bench test=flush |
 | fill rate into one bank | one a cycle | 1.000 | bench test=fills |
 | bank size | about 22,000 cells | 20,225 at synthesis, 22,283 routed | bank-07, bank-28 |
-| top size | about 17,000 cells | 10,854 at synthesis, 24,036 routed, most of the growth buffers for the 100 um wire limit | top-19 |
+| top size | about 17,000 cells | 10,854 at synthesis, 24,036 routed, most of the growth buffers for the 100 um wire limit | top-19, top-20 |
 | bank outline | 3:2 at 52% | 117.456 x 78.304 um, 52.4% at the start | bank-23 |
 | top outline | two rows of four, channels <= 10 um | 509.76 x 223.904 um, spine 57.312 um, channels 9.984 um | top-15 |
-| SLVT share | <= 25% of cells | 0% bank, 1.71% top (411 of 24,036) | bank-28, top-19 |
+| SLVT share | <= 25% of cells | 0% bank, 1.71% top (411 of 24,036) | bank-28, top-20 |
 | skew in the bank | <= 80 ps | 31.4 ps at SS, 28.0 ps at FF | bank-28 |
-| skew across the levels | <= 100 ps | 62.6 ps at SS, 58.1 ps at FF | top-19, flat timing |
-| port skew and clock pin slew, top | 55.6 ps, 60 ps at TT | 19.5 ps at SS, 25.6 ps at TT | top-19, sign-off |
+| skew across the levels | <= 100 ps | 62.6 ps at SS, 58.1 ps at FF | top-20, flat timing |
+| port skew and clock pin slew, top | 55.6 ps, 60 ps at TT | 19.5 ps at SS, 25.6 ps at TT | top-20, sign-off |
 | static IR drop, bank | 0.8% a rail | 0.359% VDD, 0.271% VSS (2.51 and 1.90 mV at TT) | bank-28, sign-off |
-| static IR drop, top | 1.6% a rail | 1.60% VDD, 1.77% VSS (11.2 and 12.4 mV at TT), VSS over the limit; 1.40% on each rail in run top-18 | top-19, sign-off |
-| static IR drop, bank and top added | 2.4% a rail | at most 1.76% VDD and 1.67% VSS at a bank (bank 4), and the top's own 1.77% VSS | bank-29 and top-19, scripts/ir_combined.py |
+| static IR drop, top | 1.6% a rail | 1.403% VDD, 1.400% VSS (9.82 and 9.80 mV at TT); 1.60% and 1.77% in run top-19, before the ring supply stage | top-20, sign-off |
+| static IR drop, bank and top added | 2.4% a rail | at most 1.76% VDD (bank 4) and 1.67% VSS (bank 0) | bank-29 and top-20, scripts/ir_combined.py |
 | virus to fetch cell power | >= 1.5 | 3.33 for the whole cache (134.3 against 40.3 mW); 3.04 in u_bank_0 alone | bank-29 and top-19 netlists, bank-28 alone, scripts/power_ratio.sh |
-| slew, top | 0.32 ns | no pin over in any mode or corner; 20 in run top-18 | top-19, sign-off |
-| scan chains | shift through every chain | bank 2 x 1,675, top 16 x 1,798 to 1,800, both on the routed netlists | scripts/scan_shift.sh, bank-28 and top-19 |
+| slew, top | 0.32 ns | no pin over in any mode or corner; 20 in run top-18 | top-20, sign-off |
+| scan chains | shift through every chain | bank 2 x 1,675, top 16 x 1,798 to 1,800, both on the routed netlists | scripts/scan_shift.sh, bank-28 and top-20 |
 | MBIST of the 64 macros | pass, and report a fault | passes through the TAP; an injected stuck-at bit in bank 5 is reported | bench test=mbist, RTL and gatesim |
 | DRC and LVS, bank | no marker | clean | bank-28, sign-off |
-| DRC and LVS, top | no marker | clean, and no routing marker | top-19, sign-off |
+| DRC and LVS, top | no marker | clean, and no routing marker | top-20, sign-off |
 | coverage | 90% lines and branches | 100% lines, 100% branches | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 control | top 29 and 18, bank 29 and 18 | sign-off mutants |
 
@@ -91,7 +92,7 @@ runs/reports.
 | `make ci` | the test command: bench on both levels, coverage and mutants, the bank flow to global placement, early constraint checks of both levels, four-state reset simulation and the floorplan check |
 | `make model` | the Murphi models (outside CI) |
 | `make bank-final`, `make top-final` | the flow of each level to GDS |
-| `make top-eco` | the repair after routing: a slew ECO that routes only the nets it changed, a new extraction, then LVT cells swapped to SLVT on the extracted wires and the final stage again; its results are the top's final ones |
+| `make top-eco` | the repair after routing: a slew ECO that routes only the nets it changed, a new extraction, LVT cells swapped to SLVT on the extracted wires, the ring's supply lines joined to the M8 mesh on free M7 tracks, and the final stage again; its results are the top's final ones |
 | `make own-checks-bank`, `make own-checks-top` | scan shift, Vt mix, skew and power ratio of the bank; scan shift, Vt mix and flat timing of the top |
 | `make signoff` | every level to GDS, the sign-off of both, the own checks and `make handoff`, from an empty build folder: the bank's flow runs beside the top's synthesis, and the bank's sign-off beside the top's flow; logs of the side runs in build/logs |
 | `make handoff RUN=...` | power ratios of the bank and the whole cache, IR maps of both levels and their sum, timing excerpts and the hand-off views |
