@@ -79,8 +79,8 @@ First review
      - serious
      - M8 and M9 are dense meshes, several straps a net in each bump pitch,
        and each bump lands on every strap of its net under its pad.
-     - signoff ir at the top with the bumps as sources (not run yet: the top
-       is not routed)
+     - signoff ir at the top with the bumps as sources: 1.403% on VDD and
+       1.400% on VSS against 1.6% (run top-20)
    * - R9
      - SRAM inputs driven straight from flops miss hold at FF by a few ps.
      - minor
@@ -232,7 +232,8 @@ Third review
        node voltages list the instances' pins only, so no worse top figure
        over a bank can be read from them. The combined figures and the top's
        IR figure are listed as estimates on that model.
-     - scripts/ir_combined.py, and the ir row of the top's pending list
+     - scripts/ir_combined.py (at most 1.76% against 2.4%, runs bank-29 and
+       top-20), listed as estimates in the integration notes' known limits
    * - T2
      - The taps are balanced to the bank's mean register arrival, but the
        crossings run to the bank's port registers, which sit by its clock pin

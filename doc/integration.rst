@@ -9,8 +9,9 @@ at FF as well. Signals stay on M7 and below inside the macro. Supply comes in
 from bumps onto the M9 mesh over the whole outline.
 
 These notes give what chip integration needs beyond the interface
-specification, which defines every port and its cycle behaviour. The design is
-not signed off yet, and the open items are listed under Known limits. Timing
+specification, which defines every port and its cycle behaviour. Both levels
+are signed off (runs bank-29 and top-20), and the figures with the least
+margin are listed under Known limits. Timing
 and IR figures that involve the SRAMs are estimates, because the SRAM views are
 abstract and typical only.
 
@@ -100,7 +101,8 @@ With all three corners loaded, the committed top file gives -41.36 ps and
 two sessions of one thread at a time, in 10 min 51 s, and again on those of
 runs bank-29 and top-19 in 10 min 11 s, beside the top's sign-off. The bank took 6 min
 21 s, most of it in the bist session, which traces the MBIST select through
-the netlist, and the top 4 min 30 s.
+the netlist, and the top 4 min 30 s. On runs bank-29 and top-20 it took
+10 min 14 s, beside the top's release run.
 
 The target was also seen to fail. With a mode that has no constraints file
 (``VIEWS_MODES="func scan"``) the bank's target reported the failed session
@@ -376,7 +378,7 @@ An MBIST run goes as follows:
 Known limits
 ------------
 
-No item stands in ``signoff/pending``. These figures carry the least margin
+No item is on the pending list. These figures carry the least margin
 or rest on estimates.
 
 .. list-table::

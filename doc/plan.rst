@@ -407,7 +407,7 @@ We measure the virus ratio on the whole cache as well as on one bank
 with the bank's final netlist in all eight places, and OpenSTA sums the cell
 power of the top and the banks at TT from that activity, with each level's
 extracted parasitics and the SRAMs' fixed power left out. On the netlists of
-runs bank-29 and top-19 the virus workload draws 134.3 mW of cell power
+runs bank-29 and top-20 the virus workload draws 134.3 mW of cell power
 (45.5 mW at the top, 88.8 mW in the banks) against 40.3 mW for the sustained
 fetch workload, a ratio of 3.33 (3.30 on runs bank-28 and top-17). The bank alone reads 11.08 against 3.65 mW,
 or 3.04.

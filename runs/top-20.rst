@@ -127,3 +127,22 @@ hand, with the commands that ``make top-eco`` runs, on the database that the
 earlier steps of that target had left. The DRC deck ran, as on every top
 run, on a sample of 235 of the die's 1,173 windows, so not every new stack
 was seen by it.
+
+Release runs
+------------
+
+With the figures recorded, the release bars were run on both levels in the
+same build folder, each into a folder of its own so that the top's
+``levels`` check kept the bank's sign-off run. ``signoff run
+signoff/uoc_bank.toml --release`` on the layout of run bank-29 and
+``signoff run signoff/uoc_top.toml --release`` on this layout, both with the
+flow and constraints of commit 3131992, ended::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS uoc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS uoc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The bank's release run took 38 minutes at four jobs and the top's 68 minutes
+at eight.

@@ -22,8 +22,13 @@ its whole sign-off, with setup and hold met in every mode (+14.9 ps at SS,
 +11.2 ps at FF), static IR at 1.403% on VDD and 1.400% on VSS against 1.6%,
 and slew, capacitance, routing, DRC, LVS and its clock checks clean. Flat
 timing passes in every mode at SS and FF, with 62.6 ps of skew across the
-levels, and scan shifts through all 16 chains. `signoff/pending` is empty.
+levels, and scan shifts through all 16 chains. No item is on the pending list
+(`signoff/pending`).
 The RTL is frozen at commit 3799fcf (doc/plan.rst, RTL freeze).
+
+Release 1.0 is the state of these two layouts: `signoff run --release` gives
+SIGNOFF PASS on both levels (runs bank-29 and top-20, flow and constraints of
+commit 3131992, runs/top-20.rst), and the project's own checks pass on them.
 
 Both layouts come from one clean build folder, begun with `make signoff` in
 a fresh clone of commit 405d614. It is not one uninterrupted run of the
@@ -67,7 +72,7 @@ layout run bank-29 rebuilt.
 | static IR drop, bank | 0.8% a rail | 0.359% VDD, 0.271% VSS (2.51 and 1.90 mV at TT) | bank-28, sign-off |
 | static IR drop, top | 1.6% a rail | 1.403% VDD, 1.400% VSS (9.82 and 9.80 mV at TT); 1.60% and 1.77% in run top-19, before the ring supply stage | top-20, sign-off |
 | static IR drop, bank and top added | 2.4% a rail | at most 1.76% VDD (bank 4) and 1.67% VSS (bank 0) | bank-29 and top-20, scripts/ir_combined.py |
-| virus to fetch cell power | >= 1.5 | 3.33 for the whole cache (134.3 against 40.3 mW); 3.04 in u_bank_0 alone | bank-29 and top-19 netlists, bank-28 alone, scripts/power_ratio.sh |
+| virus to fetch cell power | >= 1.5 | 3.33 for the whole cache (134.3 against 40.3 mW); 3.04 in u_bank_0 alone | bank-29 and top-20 netlists, bank-28 alone, scripts/power_ratio.sh |
 | slew, top | 0.32 ns | no pin over in any mode or corner; 20 in run top-18 | top-20, sign-off |
 | scan chains | shift through every chain | bank 2 x 1,675, top 16 x 1,798 to 1,800, both on the routed netlists | scripts/scan_shift.sh, bank-28 and top-20 |
 | MBIST of the 64 macros | pass, and report a fault | passes through the TAP; an injected stuck-at bit in bank 5 is reported | bench test=mbist, RTL and gatesim |
