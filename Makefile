@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 8
 
 include $(wildcard mk/*.mk)
 
-.PHONY: ci bench mutants early checks own-checks-bank own-checks-top signoff-bank signoff-top handoff signoff
+.PHONY: ci bench mutants early checks own-checks-bank own-checks-top signoff-bank signoff-top handoff signoff all
 
 # FUNCTION
 bench:
@@ -61,13 +61,15 @@ handoff:
 	$(MAKE) timing-excerpts-bank timing-excerpts-top RUN=$(RUN)
 	$(MAKE) views
 
-# The whole build and sign-off from an empty build folder. The bank's flow and
-# the top's synthesis run side by side (eight threads and one); the top's flow
-# then starts from the bank's views and skew report while the bank's sign-off
-# and own checks run beside it (eight jobs and four threads). Each side's log
-# is in build/logs, and a failure on either side fails the target once both
-# have ended.
+# The whole build and sign-off from an empty build folder, without the
+# hand-off. The bank's flow and the top's synthesis run side by side; the
+# top's flow then starts from the bank's views and skew report while the
+# bank's sign-off and own checks run beside it (eight jobs and four threads).
+# The top's sign-off and own checks run side by side too (eleven jobs, and two
+# flat timing sessions). Each side's log is in build/logs, and a failure on
+# either side fails the target once both have ended.
 SIGNOFF_LOGS = build/logs
+TOP_SIGNOFF_CORES = 11
 signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) top-synth >$(SIGNOFF_LOGS)/top_synth.log 2>&1 & synth=$$!; \
@@ -81,8 +83,13 @@ signoff:
 	wait $$bank; bank=$$?; \
 	echo "signoff: bank sign-off exit $$bank ($(SIGNOFF_LOGS)/signoff_bank.log), top flow exit $$top"; \
 	test $$bank = 0 -a $$top = 0
-	signoff run signoff/uoc_top.toml -j $(SIGNOFF_CORES); top=$$?; \
+	signoff run signoff/uoc_top.toml -j $(TOP_SIGNOFF_CORES) >$(SIGNOFF_LOGS)/signoff_top.log 2>&1 & top=$$!; \
 	$(MAKE) own-checks-top; own=$$?; \
-	$(MAKE) handoff; handoff=$$?; \
-	echo "signoff: top sign-off exit $$top, top own checks exit $$own, hand-off exit $$handoff"; \
-	test $$top = 0 -a $$own = 0 -a $$handoff = 0
+	wait $$top; top=$$?; \
+	tail -n 40 $(SIGNOFF_LOGS)/signoff_top.log; \
+	echo "signoff: top sign-off exit $$top ($(SIGNOFF_LOGS)/signoff_top.log), top own checks exit $$own"; \
+	test $$top = 0 -a $$own = 0
+
+# Every result: the whole build and sign-off, then the hand-off on its layouts.
+all: signoff
+	$(MAKE) handoff

@@ -10,8 +10,10 @@ from bumps onto the M9 mesh over the whole outline.
 
 These notes give what chip integration needs beyond the interface
 specification, which defines every port and its cycle behaviour. Both levels
-are signed off (runs bank-29 and top-20), and the figures with the least
-margin are listed under Known limits. Timing
+pass their whole sign-off (runs bank-29 and top-20), and the figures with the
+least margin are listed under Known limits. The design is not yet signed off
+as a whole, since no single ``make signoff`` run from a clean checkout has
+gone from start to end. Timing
 and IR figures that involve the SRAMs are estimates, because the SRAM views are
 abstract and typical only.
 

@@ -5,8 +5,11 @@ BANK_WORK = build/uoc_bank
 BANK_RESULTS = $(BANK_WORK)/results/asap7/uoc_bank/base
 BANK_ABSTRACT = $(BANK_WORK)/abstract
 
-# Flow runs use eight threads at most, whatever the caller's NUM_CORES.
+# Flow runs use eight threads at most, whatever the caller's NUM_CORES, and
+# detailed routing fourteen, since nothing else runs beside it. The router
+# gives the same database at any thread count (run bank-30).
 BANK_CORES = 8
+BANK_ROUTE_CORES = 14
 
 # The platform sets DONT_USE_CELLS itself, so the lists go on the command
 # line. Both keep the platform's bar on x1p and xp cells and add DFFHQx4,
@@ -69,7 +72,7 @@ $(BANK_RESULTS)/5_1_grt.odb:
 	$(MAKE) bank-grt
 
 bank-route: | $(BANK_RESULTS)/5_1_grt.odb
-	$(BANK_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(BANK_FLOW) NUM_CORES=$(BANK_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(BANK_RESULTS)/5_route.odb:
 	$(MAKE) bank-route

@@ -5,10 +5,10 @@ TOP_WORK = build/uoc_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/uoc_top/base
 TOP_BANK_VIEWS = build/uoc_bank/abstract
 
-# Flow runs use four threads, and detailed routing twelve, since it runs
+# Flow runs use four threads, and detailed routing fourteen, since it runs
 # alone and takes most of the time.
 TOP_CORES = 4
-TOP_ROUTE_CORES = 12
+TOP_ROUTE_CORES = 14
 
 # The platform sets DONT_USE_CELLS itself, so the lists go on the command
 # line. Both keep the platform's bar on x1p and xp cells and add DFFHQx4,
@@ -23,7 +23,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_CORES)
 TOP_FLOW = $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-synth top-floorplan top-place top-placed top-cts top-grt top-route top-final top-eco top-bumps top-image \
+.PHONY: top-synth top-floorplan top-place top-placed top-cts top-grt top-route top-final-db top-final top-eco top-bumps top-image \
 	check-top-floorplan top-bank-views
 
 # Synthesis needs no bank views: the bank is a black box.
@@ -86,20 +86,25 @@ $(TOP_RESULTS)/5_route.odb:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-route
 
 # The final stage writes 6_final.odb and its DEF before extraction, then the
-# GDS, which takes the banks' layout from their own GDS.
-top-final: top-bank-views | $(TOP_RESULTS)/5_route.odb
+# GDS, which takes the banks' layout from their own GDS. The repair after
+# routing needs only the database and its extraction, so it builds them
+# without the GDS.
+top-final-db: top-bank-views | $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+top-final: top-final-db
 	$(TOP_FLOW) do-gds
 
 $(TOP_RESULTS)/6_final.odb:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-final
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-final-db
 
 # REPAIR AFTER ROUTING
 # On a copy of the final results (flow variant eco): slew and capacitance
 # repaired on the extracted wires, with only the changed nets routed again
-# (flow/uoc_top/repair_slew.tcl), and the final stage again for a new
-# extraction; then LVT cells swapped to SLVT on those wires. A swap keeps the
-# cell's footprint and pins, so no wire moves (flow/uoc_top/repair_vt.tcl).
+# (flow/uoc_top/repair_slew.tcl), and the final stage's extraction again
+# (flow/uoc_top/extract.tcl); then LVT cells swapped to SLVT on those wires.
+# A swap keeps the cell's footprint and pins, so no wire moves
+# (flow/uoc_top/repair_vt.tcl).
 # Last, the ring's M6 supply lines are joined to the M8 mesh on free M7
 # tracks (flow/uoc_top/ring_supply.tcl), which moves no signal wire either.
 # The eco results are the top's final ones.
@@ -112,7 +117,7 @@ top-eco: top-bank-views | $(TOP_RESULTS)/6_final.odb
 	done
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) NUM_CORES=$(TOP_ROUTE_CORES) RUN_LOG_NAME_STEM=6_0_repair_slew \
 	  run RUN_SCRIPT=flow/uoc_top/repair_slew.tcl
-	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) do-6_final.sdc do-6_report
+	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_extract run RUN_SCRIPT=flow/uoc_top/extract.tcl
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_repair_vt \
 	  run RUN_SCRIPT=flow/uoc_top/repair_vt.tcl
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_ring_supply \

@@ -15,10 +15,13 @@ banks face a 57.312 um spine that carries the ports' logic, the crossbar and
 the fill and store broadcasts. M5 and M6 are drawn in the spine and the
 channels, M7 over the banks; the banks show as their abstracts.
 
-Both levels are signed off. The bank's whole sign-off gives SIGNOFF PASS on
-the layout of run bank-29, which repeats bank-28, and so does its release
-run (`signoff run --release`). The top of run top-20 gives SIGNOFF PASS in
-its whole sign-off, with setup and hold met in every mode (+14.9 ps at SS,
+Each level passes its whole sign-off, but the design is not yet signed off.
+That takes one `make signoff` run from a clean checkout that gives SIGNOFF
+PASS at both levels with the own checks passing, and no run of the target
+has yet gone from start to end (see below). The bank's whole sign-off gives
+SIGNOFF PASS on the layout of run bank-29, which repeats bank-28, and so
+does its release run (`signoff run --release`). The top of run top-20 gives
+SIGNOFF PASS in its whole sign-off, with setup and hold met in every mode (+14.9 ps at SS,
 +11.2 ps at FF), static IR at 1.403% on VDD and 1.400% on VSS against 1.6%,
 and slew, capacitance, routing, DRC, LVS and its clock checks clean. Flat
 timing passes in every mode at SS and FF, with 62.6 ps of skew across the
@@ -41,9 +44,14 @@ That layout (run top-19) missed static IR on VSS, 1.77%, along the south
 ring, whose M6 supply lines met no M8 strap of their net. The ring supply
 stage (commit 3131992), now the last step of the repair after routing, was
 then run on it with the same commands that `make top-eco` runs, and gave
-run top-20. On this machine the whole target needs about eight and a half
-hours, against the five that the plan aims at, and no single run of it has
-gone from start to end.
+run top-20. On this machine the whole target needed about eight and a half
+hours with the hand-off, against the five that the plan aims at. Detailed
+routing now runs at fourteen threads, which gives the same databases in half
+the time at the bank (runs bank-30 and top-21), the top's sign-off runs
+beside its own checks, and the hand-off has moved to `make all`. That brings
+the estimate to about seven hours, most of it the top's global routing
+stage (2 h 5 min, run top-21), which also does not repeat exactly from run
+to run.
 
 ## Targets and results
 
@@ -99,7 +107,8 @@ runs/reports.
 | `make bank-final`, `make top-final` | the flow of each level to GDS |
 | `make top-eco` | the repair after routing: a slew ECO that routes only the nets it changed, a new extraction, LVT cells swapped to SLVT on the extracted wires, the ring's supply lines joined to the M8 mesh on free M7 tracks, and the final stage again; its results are the top's final ones |
 | `make own-checks-bank`, `make own-checks-top` | scan shift, Vt mix, skew and power ratio of the bank; scan shift, Vt mix and flat timing of the top |
-| `make signoff` | every level to GDS, the sign-off of both, the own checks and `make handoff`, from an empty build folder: the bank's flow runs beside the top's synthesis, and the bank's sign-off beside the top's flow; logs of the side runs in build/logs |
+| `make signoff` | every level to GDS, the sign-off of both and the own checks, from an empty build folder: the bank's flow runs beside the top's synthesis, the bank's sign-off beside the top's flow, and the top's sign-off beside its own checks; logs of the side runs in build/logs |
+| `make all` | `make signoff`, then `make handoff` on its layouts |
 | `make handoff RUN=...` | power ratios of the bank and the whole cache, IR maps of both levels and their sum, timing excerpts and the hand-off views |
 | `make views` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF per corner and SDC per mode of both levels, into build/views |
 | `make ir-maps-bank IR_RUN=...`, `make ir-maps-top IR_RUN=...`, `make ir-combined IR_RUN=...` | per-rail IR maps from a power and ir run, and each bank's drop added to the top's |
