@@ -453,6 +453,42 @@ supply is completed in a third (``make top-eco``):
   touches no signal wire, so the final stage's extraction after it differs
   from the one before only in the coupling to the new supply shapes.
 
+Build time
+----------
+
+``make signoff`` builds both levels from an empty folder and signs them
+off. The top cannot start before the bank's views and skew report exist,
+so the bank's flow and the top's flow run one after the other, and the
+sign-offs and own checks run beside the next step. The table gives each
+step on the critical path with the time measured on this machine (15 cores)
+and its run. Detailed routing runs at fourteen threads at both levels,
+which gives the same database as at eight or twelve.
+
+=====================================================  ==========  ==============
+step                                                   time        run
+=====================================================  ==========  ==============
+bank, synthesis to global routing (eight threads)      22 min      bank-29
+bank, detailed routing (fourteen threads)              46 min      bank-30
+bank, final stage, views and skew report               7 min       bank-29
+top, floorplan to clock tree (four threads)            22 min      top-19
+top, global routing stage                              2 h 5 min   top-21
+top, detailed routing (fourteen threads)               about 1 h   top-21
+top, repair after routing, most of it detailed         about 75    top-19
+routing again                                          min
+top, sign-off beside its own checks                    43 min      top-21
+whole target                                           about 6 h
+                                                       40 min
+=====================================================  ==========  ==============
+
+The bank's sign-off and own checks (under 40 minutes) run beside the top's
+flow, and the hand-off (``make all``) adds about 50 minutes. The plan's aim
+of five hours is not met. Half of the top's global routing stage is its
+first repair_design on the routed parasitics, which routes each changed net
+again as it goes (runs top-21 to top-23); moving that repair ahead of the
+first route saved 26 minutes but left hold 16 ps short at FF. The stage also
+does not repeat exactly from run to run, so each clean build makes a top of
+its own.
+
 RTL freeze
 ----------
 

@@ -23,7 +23,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_CORES)
 TOP_FLOW = $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-synth top-floorplan top-place top-placed top-cts top-grt top-route top-final-db top-final top-eco top-bumps top-image \
+.PHONY: top-synth top-floorplan top-place top-placed top-cts top-grt top-route top-final top-extract top-eco top-bumps top-image \
 	check-top-floorplan top-bank-views
 
 # Synthesis needs no bank views: the bank is a black box.
@@ -86,17 +86,22 @@ $(TOP_RESULTS)/5_route.odb:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-route
 
 # The final stage writes 6_final.odb and its DEF before extraction, then the
-# GDS, which takes the banks' layout from their own GDS. The repair after
-# routing needs only the database and its extraction, so it builds them
-# without the GDS.
-top-final-db: top-bank-views | $(TOP_RESULTS)/5_route.odb
+# GDS, which takes the banks' layout from their own GDS.
+top-final: top-bank-views | $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-
-top-final: top-final-db
 	$(TOP_FLOW) do-gds
 
 $(TOP_RESULTS)/6_final.odb:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-final-db
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-final
+
+# The repair after routing starts from the filled database and the final
+# stage's extraction alone, without its reports and GDS.
+top-extract: top-bank-views | $(TOP_RESULTS)/5_route.odb
+	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc
+	$(TOP_FLOW) RUN_LOG_NAME_STEM=6_0_extract run RUN_SCRIPT=flow/uoc_top/extract.tcl
+
+$(TOP_RESULTS)/6_final.spef:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-extract
 
 # REPAIR AFTER ROUTING
 # On a copy of the final results (flow variant eco): slew and capacitance
@@ -110,7 +115,7 @@ $(TOP_RESULTS)/6_final.odb:
 # The eco results are the top's final ones.
 TOP_ECO = eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/uoc_top/$(TOP_ECO)
-top-eco: top-bank-views | $(TOP_RESULTS)/6_final.odb
+top-eco: top-bank-views | $(TOP_RESULTS)/6_final.spef
 	for folder in results logs reports objects; do \
 	  rm -rf $(TOP_WORK)/$$folder/asap7/uoc_top/$(TOP_ECO); \
 	  cp -r $(TOP_WORK)/$$folder/asap7/uoc_top/base $(TOP_WORK)/$$folder/asap7/uoc_top/$(TOP_ECO); \

@@ -1,10 +1,12 @@
-top-21: where the top's routing stages spend their time
-=======================================================
+top-21: where the top's build spends its time
+=============================================
 
-The top's global routing stage took 2 h 9 min in run top-19, and its
-detailed routing 67 min at twelve threads. This run repeats both steps in
-flow variants of their own, in the clean build folder of top-19, to find
-where the time goes and whether the layout depends on the thread count. Two
+The top's global routing stage took 2 h 9 min in run top-19, its detailed
+routing 67 min at twelve threads, and its sign-off 68 min at eight jobs
+before its own checks. This run repeats the routing steps in flow variants
+of their own, in the clean build folder of top-19, to find where the time
+goes and whether the layout depends on the thread count, and runs the
+sign-off of run top-20's layout beside the own checks. Two
 other trials of the global routing stage (runs top-22 and top-23) and the
 bank's detailed routing (run bank-30) ran beside it, so every step shared
 the 15 cores with 15 to 17 busy threads.
@@ -66,3 +68,32 @@ so a new ``make signoff`` builds a top that differs from top-19's in its
 repairs, and must pass on its own figures. The bank's flow repeated exactly
 (runs bank-28, bank-29 and bank-30). No sign-off belongs to this run, since
 it stops at routing.
+
+Sign-off beside the own checks
+------------------------------
+
+``make signoff`` now starts the top's sign-off and its own checks together.
+On the layout of run top-20, ``signoff run signoff/uoc_top.toml -j 11``
+(in a folder of its own) and ``make own-checks-top`` ran side by side, with
+the global routing trial of run top-23 beside them:
+
+==========================  ================  ==========================
+step                        top-20            this run
+==========================  ================  ==========================
+sign-off                    68 min, 8 jobs    42 min 28 s, 11 jobs
+of it, drc                  70 min            42 min 22 s
+own checks                  about 35 min      40 min 6 s, at once
+both                        about 105 min     42 min 28 s
+==========================  ================  ==========================
+
+The sign-off gave SIGNOFF PASS with 30 checks passed, at 10.1 GB of memory
+at its peak, and every own check passed (flat timing in every mode and
+corner, scan shift on all 16 chains, Vt mix). Of the 121 figures in its
+report, two differ from top-20's run: the time of the RTL simulation, and
+the share of control mutants killed, 85% against 90% (the limit is 70%).
+The draw was the same. Mutant 91 (``!rst_n`` stuck at 0 in
+rtl/uoc_bank_lookup.sv:151, in ``u_bank_0.u_lookup.response_update``) was
+proved equivalent in top-20's run and counted as a survivor here. The
+report does not say why; a proof that does not end in its time on a loaded
+machine would give this. It stays listed as a survivor of this run, and the
+share of control mutants can read 85% when the sign-off shares the cores.

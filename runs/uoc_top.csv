@@ -20,3 +20,5 @@ top-18,2026-12-21,sign-off,0.021,0,0.0084,0,0,3545.0,23005,"rebuilt from the tre
 top-19,2026-12-21,sign-off,0.0149,0,0.0112,0,0,3721.2,24036,"first clean make signoff (bank-29 views), top flow run by hand in the clean build over two sessions; global route 2 h 9 min (4,989 + 535 buffers), no overflow, -56.0 ps; detailed route clean in 5 rounds (67 min); slew ECO split 20 detoured nets before repair_design (first ECO without the split left 10 slew pins), no marker, no slew pin after extraction; Vt repair 217 cells; sign-off FAIL on ir alone: VSS 1.77% (VDD 1.60%) along the south ring, whose VSS meets no M8 strap; slack, electrical, drc, lvs, routing, clocks, levels pass; flat timing passes in every mode, skew across levels 62.6 ps SS, 58.1 ps FF"
 top-20,2026-12-22,sign-off,0.0149,0,0.0112,0,0,3721.2,24036,"ring supply stage on run top-19's routed database: V6/V7 stacks from the ring's M6 supply lines to M8 on free M7 tracks (2,858) and an M8 VSS strap in the south ring, no signal wire moved; sign-off PASS: IR VDD 1.403%, VSS 1.400% (from 1.60% and 1.77%), slack, electrical, drc, lvs, routing, clocks, levels and record pass; own checks pass: flat timing in every mode (setup +7.9 ps, hold +6.5 ps FF, skew across levels 62.6 ps SS, 58.1 ps FF), scan shift on 16 chains, Vt mix 1.71%"
 top-21,2026-12-22,detailed route,,,,0,0,,,"top-19 tree and global routes rerun for time: detailed route at 14 threads byte-identical to 12 threads (64 min beside other runs); global routing stage 2 h 5 min, 62 min 45 s of it the first repair_design on routed parasitics; the stage does not repeat (4,990 buffers against 4,989; -40.4 ps / 6.5 ps against -56.0 / 10.7)"
+top-22,2026-12-22,global route (stopped),,,,,,,,"first repair_design of the global routing stage on estimated parasitics inside an incremental routing window: repair 17 s (4,604 buffers, 3,884 long wires), but the incremental route of 14,995 nets had not ended after 28 min; stopped"
+top-23,2026-12-22,global route,-0.1164,-1.0590,-0.0164,0,,,,"first repair_design and port buffer moved ahead of the first global route, on estimated parasitics: stage 1 h 39 min against 2 h 5 min, but 895 long wires and 164 slew misses left for the final repair (1,087 buffers) and hold -16.4 ps at FF at the stage end; not routed further"

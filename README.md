@@ -46,12 +46,14 @@ stage (commit 3131992), now the last step of the repair after routing, was
 then run on it with the same commands that `make top-eco` runs, and gave
 run top-20. On this machine the whole target needed about eight and a half
 hours with the hand-off, against the five that the plan aims at. Detailed
-routing now runs at fourteen threads, which gives the same databases in half
-the time at the bank (runs bank-30 and top-21), the top's sign-off runs
-beside its own checks, and the hand-off has moved to `make all`. That brings
-the estimate to about seven hours, most of it the top's global routing
-stage (2 h 5 min, run top-21), which also does not repeat exactly from run
-to run.
+routing now runs at fourteen threads, which gives the same databases and
+halves the bank's routing (runs bank-30 and top-21), the top's sign-off runs
+beside its own checks (43 min for both, run top-21), and the hand-off has
+moved to `make all`. From the step times, the target now needs about 6 h 40
+min (doc/plan.rst, Build time). The largest step is the top's global
+routing stage (2 h 5 min), which also does not repeat exactly from run to
+run, so a clean build makes a top of its own that has not yet been signed
+off.
 
 ## Targets and results
 
