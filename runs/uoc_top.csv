@@ -22,3 +22,4 @@ top-20,2026-12-22,sign-off,0.0149,0,0.0112,0,0,3721.2,24036,"ring supply stage o
 top-21,2026-12-22,detailed route,,,,0,0,,,"top-19 tree and global routes rerun for time: detailed route at 14 threads byte-identical to 12 threads (64 min beside other runs); global routing stage 2 h 5 min, 62 min 45 s of it the first repair_design on routed parasitics; the stage does not repeat (4,990 buffers against 4,989; -40.4 ps / 6.5 ps against -56.0 / 10.7)"
 top-22,2026-12-22,global route (stopped),,,,,,,,"first repair_design of the global routing stage on estimated parasitics inside an incremental routing window: repair 17 s (4,604 buffers, 3,884 long wires), but the incremental route of 14,995 nets had not ended after 28 min; stopped"
 top-23,2026-12-22,global route,-0.1164,-1.0590,-0.0164,0,,,,"first repair_design and port buffer moved ahead of the first global route, on estimated parasitics: stage 1 h 39 min against 2 h 5 min, but 895 long wires and 164 slew misses left for the final repair (1,087 buffers) and hold -16.4 ps at FF at the stage end; not routed further"
+top-25,2026-12-22,global route (stopped),,,,,,,,"global routing stage with GRT rip-up rounds set to 3 during the first repair: the first parasitics update after the route still took 6 min (now at the port buffer), and repair_design went at the pace of top-21 (2,112 nets in 25 min); stopped"
