@@ -482,12 +482,18 @@ whole target                                           about 6 h
 
 The bank's sign-off and own checks (under 40 minutes) run beside the top's
 flow, and the hand-off (``make all``) adds about 50 minutes. The plan's aim
-of five hours is not met. Half of the top's global routing stage is its
-first repair_design on the routed parasitics, which routes each changed net
-again as it goes (runs top-21 to top-23); moving that repair ahead of the
-first route saved 26 minutes but left hold 16 ps short at FF. The stage also
-does not repeat exactly from run to run, so each clean build makes a top of
-its own.
+of five hours is not met. The stage also does not repeat exactly from run
+to run, so each clean build makes a top of its own.
+
+Two cuts were tried and are not yet in the flow. Half of the top's global
+routing stage is its first repair_design on the routed parasitics, which
+routes each changed net again as it goes (run top-21). Moving that repair
+ahead of the first route, on estimated parasitics, with one more hold repair
+at the end, took the stage to 1 h 15 min with 15 ps of hold at FF (runs
+top-23 and top-24), but it has not been routed in detail. The slew ECO's
+detailed routing, which works over the whole die for 28 changed nets, ended
+clean in 21 minutes instead of 55 with the other nets held as special
+wires, but OpenROAD then stopped on a corrupted heap (run top-26).
 
 RTL freeze
 ----------

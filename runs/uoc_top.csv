@@ -23,3 +23,5 @@ top-21,2026-12-22,detailed route,,,,0,0,,,"top-19 tree and global routes rerun f
 top-22,2026-12-22,global route (stopped),,,,,,,,"first repair_design of the global routing stage on estimated parasitics inside an incremental routing window: repair 17 s (4,604 buffers, 3,884 long wires), but the incremental route of 14,995 nets had not ended after 28 min; stopped"
 top-23,2026-12-22,global route,-0.1164,-1.0590,-0.0164,0,,,,"first repair_design and port buffer moved ahead of the first global route, on estimated parasitics: stage 1 h 39 min against 2 h 5 min, but 895 long wires and 164 slew misses left for the final repair (1,087 buffers) and hold -16.4 ps at FF at the stage end; not routed further"
 top-25,2026-12-22,global route (stopped),,,,,,,,"global routing stage with GRT rip-up rounds set to 3 during the first repair: the first parasitics update after the route still took 6 min (now at the port buffer), and repair_design went at the pace of top-21 (2,112 nets in 25 min); stopped"
+top-24,2026-12-22,global route,-0.1164,-1.0590,0.0150,0,,,,"top-23 with a last hold repair and incremental route: stage 1 h 15 min (less load than top-23), hold +15.0 ps FF, +38.0 ps SS, setup -116.4 ps on scan_en paths that only the flow times at the core clock; not routed in detail, not in the flow"
+top-26,2026-12-22,slew ECO (crashed),,,,,,,,"slew ECO on top-19 with unchanged nets held as special wires: all held, 6 M2 shorts stay; nets near the changed ones free (9,206), route clean in 21 min against 55, then OpenROAD stopped on a corrupted heap; no database"
