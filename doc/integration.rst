@@ -11,9 +11,9 @@ from bumps onto the M9 mesh over the whole outline.
 These notes give what chip integration needs beyond the interface
 specification, which defines every port and its cycle behaviour. Both levels
 pass their whole sign-off (runs bank-29 and top-20), and the figures with the
-least margin are listed under Known limits. The design is not yet signed off
-as a whole, since no single ``make signoff`` run from a clean checkout has
-gone from start to end. Timing
+least margin are listed under Known limits. The design is signed off as a
+whole: one ``make signoff`` from a clean checkout of commit b494210 passed at
+both levels with the own checks (run top-27). Timing
 and IR figures that involve the SRAMs are estimates, because the SRAM views are
 abstract and typical only.
 

@@ -480,6 +480,10 @@ whole target                                           about 6 h
                                                        40 min
 =====================================================  ==========  ==============
 
+On the machine that replaced it, one ``make signoff`` from a clean checkout
+took 3 h 1 min 45 s and passed at both levels (run top-27), inside the
+five-hour aim; each step ran about twice as fast as in the table.
+
 The bank's sign-off and own checks (under 40 minutes) run beside the top's
 flow, and the hand-off (``make all``) adds about 50 minutes. The plan's aim
 of five hours is not met. The stage also does not repeat exactly from run

@@ -25,3 +25,4 @@ top-23,2026-12-22,global route,-0.1164,-1.0590,-0.0164,0,,,,"first repair_design
 top-25,2026-12-22,global route (stopped),,,,,,,,"global routing stage with GRT rip-up rounds set to 3 during the first repair: the first parasitics update after the route still took 6 min (now at the port buffer), and repair_design went at the pace of top-21 (2,112 nets in 25 min); stopped"
 top-24,2026-12-22,global route,-0.1164,-1.0590,0.0150,0,,,,"top-23 with a last hold repair and incremental route: stage 1 h 15 min (less load than top-23), hold +15.0 ps FF, +38.0 ps SS, setup -116.4 ps on scan_en paths that only the flow times at the core clock; not routed in detail, not in the flow"
 top-26,2026-12-22,slew ECO (crashed),,,,,,,,"slew ECO on top-19 with unchanged nets held as special wires: all held, 6 M2 shorts stay; nets near the changed ones free (9,206), route clean in 21 min against 55, then OpenROAD stopped on a corrupted heap; no database"
+top-27,2026-12-22,sign-off,0.0149,0,0.0112,0,0,3721.2,,"one make signoff from a clean clone of b494210 on a new machine: SIGNOFF PASS both levels, own checks pass, 3 h 1 min 45 s; four-state reset and floorplan checks pass after it; figures equal top-20"

@@ -15,45 +15,28 @@ banks face a 57.312 um spine that carries the ports' logic, the crossbar and
 the fill and store broadcasts. M5 and M6 are drawn in the spine and the
 channels, M7 over the banks; the banks show as their abstracts.
 
-Each level passes its whole sign-off, but the design is not yet signed off.
-That takes one `make signoff` run from a clean checkout that gives SIGNOFF
-PASS at both levels with the own checks passing, and no run of the target
-has yet gone from start to end (see below). The bank's whole sign-off gives
-SIGNOFF PASS on the layout of run bank-29, which repeats bank-28, and so
-does its release run (`signoff run --release`). The top of run top-20 gives
-SIGNOFF PASS in its whole sign-off, with setup and hold met in every mode (+14.9 ps at SS,
-+11.2 ps at FF), static IR at 1.403% on VDD and 1.400% on VSS against 1.6%,
-and slew, capacitance, routing, DRC, LVS and its clock checks clean. Flat
-timing passes in every mode at SS and FF, with 62.6 ps of skew across the
-levels, and scan shifts through all 16 chains. No item is on the pending list
-(`signoff/pending`).
+The design is signed off. One `make signoff` from a clean clone of commit
+b494210, in an empty build folder on this machine, gave SIGNOFF PASS for
+`uoc_bank` and for `uoc_top`, and the own checks passed: scan shift through
+every chain of both levels, the Vt mix, the skew in a bank and across the
+levels, flat timing in func, shift and bist at SS and FF, and the power
+ratio. The four-state reset simulation and the floorplan checks of both
+levels passed on the same checkout and build folder right after (run top-27,
+runs/top-27.rst). The target took 3 h 1 min 45 s, inside the plan's aim of
+five hours. Its sign-off figures equal those of runs bank-29 and top-20
+(setup +14.9 ps at SS and hold +11.2 ps at FF at the top, 62.6 ps of skew
+across the levels, SLVT 1.71%, power ratio 3.038), so the figures below hold
+for it. The earlier databases were not at hand, so the layouts were not
+compared byte for byte. No item is on the
+pending list (`signoff/pending`).
 The RTL is frozen at commit 3799fcf (doc/plan.rst, RTL freeze).
 
 Release 1.0 is the state of these two layouts: `signoff run --release` gives
 SIGNOFF PASS on both levels (runs bank-29 and top-20, flow and constraints of
 commit 3131992, runs/top-20.rst), and the project's own checks pass on them.
-
-Both layouts come from one clean build folder, begun with `make signoff` in
-a fresh clone of commit 405d614. It is not one uninterrupted run of the
-target. The bank's flow and sign-off passed in it (run bank-29), but the
-target stopped at the top for want of a make rule (added in 9e3bc0f), and
-the top's flow was then run by hand in the same folder over two sessions,
-with the slew ECO that splits detoured nets (commit 0347445) and the fix
-that keeps the final stages from running again after sign-off (51bf29e).
-That layout (run top-19) missed static IR on VSS, 1.77%, along the south
-ring, whose M6 supply lines met no M8 strap of their net. The ring supply
-stage (commit 3131992), now the last step of the repair after routing, was
-then run on it with the same commands that `make top-eco` runs, and gave
-run top-20. On this machine the whole target needed about eight and a half
-hours with the hand-off, against the five that the plan aims at. Detailed
-routing now runs at fourteen threads, which gives the same databases and
-halves the bank's routing (runs bank-30 and top-21), the top's sign-off runs
-beside its own checks (43 min for both, run top-21), and the hand-off has
-moved to `make all`. From the step times, the target now needs about 6 h 40
-min (doc/plan.rst, Build time). The largest step is the top's global
-routing stage (2 h 5 min), which also does not repeat exactly from run to
-run, so a clean build makes a top of its own that has not yet been signed
-off.
+The later commits up to b494210 changed only thread counts, the order of the
+final steps and the extraction ahead of the ECO, and run top-27 rebuilt the
+same layouts with them.
 
 ## Targets and results
 
@@ -63,6 +46,7 @@ layout run bank-29 rebuilt.
 
 | target | limit | measured | run |
 |---|---|---|---|
+| whole build and sign-off | one `make signoff` from a clean checkout, aim 5 h | SIGNOFF PASS for both levels, own checks pass, 3 h 1 min 45 s | top-27 |
 | setup at SS, bank | 1.111 ns, slack >= 0 | +21.4 ps, routed, every mode | bank-28, sign-off |
 | hold at SS and FF, bank | slack >= 0 | +33.4 ps at SS, +7.4 ps at FF | bank-28, sign-off |
 | setup at SS, top | 1.111 ns, slack >= 0 | +14.9 ps in func and bist, routed, after the Vt repair; flat +7.9 ps | top-20, sign-off and flat timing |
