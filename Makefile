@@ -33,14 +33,15 @@ ci: bench mutants early checks
 # sign-off accepts a bank only on the GDS that the bank's own sign-off judged,
 # so neither runs the stage again.
 own-checks-bank: | $(BANK_RESULTS)/6_final.odb
-	$(MAKE) scan-shift-bank vt-mix-bank bank-skew power-ratio
+	$(MAKE) scan-shift-bank vt-mix-bank bank-skew power-ratio check-floorplan
 
 signoff-bank: bank-sram-power top-bank-views | $(BANK_RESULTS)/6_final.odb
 	signoff run signoff/uoc_bank.toml -j $(SIGNOFF_CORES)
 	$(MAKE) own-checks-bank
 
 own-checks-top: | $(TOP_ECO_RESULTS)/6_final.odb
-	$(MAKE) scan-shift-top vt-mix-top flat-timing
+	scripts/four_state_reset.sh
+	$(MAKE) scan-shift-top vt-mix-top flat-timing check-top-floorplan
 
 # The bank's skew report sets the top's clock balance, so it runs before the
 # top's tree.

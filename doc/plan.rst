@@ -359,21 +359,38 @@ pdngen joins only crossing shapes, so neither ring line met an M8 strap of its
 net, and the ring's cells reached the mesh only through the channels, up to
 58 um away. The north ring has the same fault on VDD.
 
-The repair after routing therefore ends with a ring supply stage
-(flow/uoc_top/ring_supply.tcl). Each ring line that no M8 strap of its net
-covers is joined to the nearest M8 strap of its net inside the ring by
-single-cut V6 and V7 stacks, two rows each, on M7 tracks that the routed
-wires leave free, at most one stack on every eighth track. Where the ring has
-no strap of the net, one is added in its free M8 band (VSS in the south ring,
-1.42 um wide, 1.02 um from the VDD strap against the deck's 1 um) with a V8
-array at every M9 strap of its net. On run top-19's database the stage placed
-2,858 stacks and no signal wire moved, and static IR reads 1.403% on VDD and
-1.400% on VSS, worst at the supply nodes of banks 4 and 0 (run top-20). A
-new grid pattern that put both nets' M8 straps in the rings would need a new
-floorplan and a new route of the whole top, which is why the stage runs on
-the routed database. Added to a bank's own drop, the worst bank reads
-1.76% on VDD (bank 4) and 1.67% on VSS (bank 0) against 2.4% (runs bank-29
-and top-20).
+Run top-20 closed that gap with a stage on the routed database, which placed
+2,858 V6 and V7 stacks on whatever M7 tracks the routes had left free and an
+M8 VSS strap in the south strip. Static IR then read 1.403% on VDD and 1.400%
+on VSS, worst at the supply nodes of banks 4 and 0. A grid that is complete
+only after routing takes tracks that the router never planned for, so from
+run top-29 on the grid is complete at the floorplan
+(flow/uoc_top/edge_supply.tcl, sourced by the bank supply step):
+
+* Each die-edge strip holds two M6 supply lines along its rows over the
+  whole die width. A line that no M8 strap of its net covers (VDD and VSS in the south
+  strip, VDD in the north one) is joined to the nearest M8 strap of its net
+  in its strip by single-cut V6 and V7 stacks, two rows each, on every eighth
+  M7 track.
+* The south strip holds no M8 VSS strap in the mesh's pattern, so one is
+  added in its free band beside the die edge, 1.42 um wide and 1.02 um from
+  the VDD strap (the deck asks 1 um), with a V8 array at every M9 VSS strap.
+* Stacks keep two M7 tracks clear of every port pin, so the decoded outputs'
+  wires (one pin every six tracks in the south) and the north ports' wires
+  cross the strip straight on their own tracks.
+
+We kept the stacks rather than moving the lines under straps of their own
+net. The lines' height is set by the bank ring's offset and the strips are
+4.992 um high, so a 2 um strap of each net cannot fit over both lines, and a
+mesh pattern shifted in the strips would break the alignment of every other
+M8 strap with the banks' M6 straps.
+
+The current that each path carries follows from the strips' cells. The
+strips hold the port and long-wire buffers of the north and south ports.
+A stack of two V6 and two V7 cuts is about 8.2 ohm from the extraction
+rules (8.2 ohm a cut), and each line gets one about every 0.5 um, so the
+line's current reaches M8 within a quarter of a micron, where it used to run
+up to 58 um along the M6 line (0.288 um wide, about 1.3 ohm/um) to a channel.
 
 The first sign-off of the routed bank (run bank-22) read 2.08% of static drop
 on VDD and 1.62% on VSS, worst at the tag SRAMs, against the bank's 0.8%. Two
@@ -431,8 +448,8 @@ Repair after routing
 Slew, capacitance and hold are repaired at global routing, last on the final
 routes, with margins of 30% and 20%. Detailed routing still takes some nets
 longer than their global routes: in run top-18 it left 20 slew misses at the
-crossbar. The routed top is therefore repaired in two steps, and its ring
-supply is completed in a third (``make top-eco``):
+crossbar. The routed top is therefore repaired in two steps (``make
+top-eco``):
 
 - A slew ECO (flow/uoc_top/repair_slew.tcl) repairs slew and capacitance to
   the limits on the final extraction, and hold without a margin. Since
@@ -448,10 +465,6 @@ supply is completed in a third (``make top-eco``):
 - After a new extraction, the last setup misses are closed by swapping LVT
   cells to SLVT (flow/uoc_top/repair_vt.tcl). The two flavours share
   footprint and pins, so no wire moves.
-- The ring supply stage (flow/uoc_top/ring_supply.tcl, see Power) adds V6
-  and V7 stacks on free M7 tracks and an M8 strap in the south ring. It
-  touches no signal wire, so the final stage's extraction after it differs
-  from the one before only in the coupling to the new supply shapes.
 
 Build time
 ----------

@@ -18,12 +18,16 @@ TOP_ROUTE_CORES = 14
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 TOP_SYNTH_DONT_USE = $(TOP_DONT_USE) SDF* ICG* *_ASAP7_75t_SL
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Every OpenROAD run of the top has address space randomization turned off.
+# The global routing stage did not repeat at a fixed thread count with it on
+# (runs top-21 and top-28), since some of OpenROAD's orderings follow the
+# addresses of its objects.
+TOP_ORFS = setarch $(shell uname -m) -R $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_HOME=$(FLOW_HOME) \
 	NUM_CORES=$(TOP_CORES)
 TOP_FLOW = $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-synth top-floorplan top-place top-placed top-cts top-grt top-route top-final top-extract top-eco top-bumps top-image \
+.PHONY: top-synth top-floorplan top-place top-placed top-cts top-grt top-route top-final top-extract top-eco top-bumps top-image top-grid-image \
 	check-top-floorplan top-bank-views
 
 # Synthesis needs no bank views: the bank is a black box.
@@ -109,10 +113,7 @@ $(TOP_RESULTS)/6_final.spef:
 # (flow/uoc_top/repair_slew.tcl), and the final stage's extraction again
 # (flow/uoc_top/extract.tcl); then LVT cells swapped to SLVT on those wires.
 # A swap keeps the cell's footprint and pins, so no wire moves
-# (flow/uoc_top/repair_vt.tcl).
-# Last, the ring's M6 supply lines are joined to the M8 mesh on free M7
-# tracks (flow/uoc_top/ring_supply.tcl), which moves no signal wire either.
-# The eco results are the top's final ones.
+# (flow/uoc_top/repair_vt.tcl). The eco results are the top's final ones.
 TOP_ECO = eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/uoc_top/$(TOP_ECO)
 top-eco: top-bank-views | $(TOP_RESULTS)/6_final.spef
@@ -125,8 +126,6 @@ top-eco: top-bank-views | $(TOP_RESULTS)/6_final.spef
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_extract run RUN_SCRIPT=flow/uoc_top/extract.tcl
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_repair_vt \
 	  run RUN_SCRIPT=flow/uoc_top/repair_vt.tcl
-	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_ring_supply \
-	  run RUN_SCRIPT=flow/uoc_top/ring_supply.tcl
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) do-6_final.sdc do-6_report
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) do-gds
 
@@ -139,6 +138,15 @@ top-image: | $(TOP_ECO_RESULTS)/6_final.odb
 	klayout -zz -r scripts/layout_image.py -rd def=$(TOP_ECO_RESULTS)/6_final.def \
 		-rd lefs="$(BANK_LEFS) $(abspath $(TOP_BANK_VIEWS)/uoc_bank.lef)" -rd layers="M5 M6 M7" \
 		-rd width=1600 -rd height=720 -rd out=$(TOP_WORK)/uoc_top_layout.png
+
+# The supply grid at the die's south-west corner, from the floorplan: the
+# south strip's M6 lines, their stacks to M8, the channel and ring straps on
+# M5, and the mesh.
+top-grid-image: | $(TOP_RESULTS)/2_floorplan.odb
+	openroad -no_init -no_splash -exit <(echo "read_db $(TOP_RESULTS)/2_floorplan.odb; write_def $(TOP_WORK)/2_floorplan.def")
+	klayout -zz -r scripts/layout_image.py -rd def=$(TOP_WORK)/2_floorplan.def \
+		-rd lefs="$(BANK_LEFS) $(abspath $(TOP_BANK_VIEWS)/uoc_bank.lef)" -rd layers="M5 M6 M7 M8 V6 V7" \
+		-rd window="0 0 24 12" -rd width=1200 -rd height=600 -rd out=$(TOP_WORK)/uoc_top_grid_corner.png
 
 # The bump feed points for sign-off's IR analysis, from the floorplan's M9 straps
 top-bumps: | $(TOP_RESULTS)/2_floorplan.odb

@@ -140,8 +140,11 @@ if {[llength $bare]} {
   utl::error FLW 832 "Bank supply straps without an M8 strap of their net above: [lrange $bare 0 4]"
 }
 
+source flow/uoc_top/edge_supply.tcl
+
 # SUPPLY CHECK
-# Every instance's supply pins reach the mesh, the banks' too.
+# Every instance's supply pins reach the mesh, the banks' too, and no supply
+# shape is left unjoined.
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -error_file $::env(REPORTS_DIR)/2_pdn_$net.rpt
 }

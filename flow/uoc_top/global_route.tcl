@@ -15,14 +15,26 @@ set route_args {-congestion_iterations 30 -verbose}
 
 source flow/uoc_top/bank_route_model.tcl
 
+# A digest of the database after each step, so that two builds can be
+# compared step by step
+proc step_digest {step} {
+  set file $::env(RESULTS_DIR)/5_1_grt_step.odb
+  write_db $file
+  set digest [lindex [exec sha1sum $file] 0]
+  file delete $file
+  puts "global_route: $step digest $digest"
+}
+
 # PIN ACCESS
 pin_access
+step_digest pin_access
 
 # FIRST ROUTE
 # The banks keep the router's model until the last route, so that the nets
 # that repair changes are routed again on that model as they change.
 bank_model 1
 global_route {*}$route_args -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
+step_digest first_route
 estimate_parasitics -global_routing
 
 # REPAIR
@@ -47,6 +59,7 @@ detailed_placement
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net test_mode -buffer_name test_mode_buffer
 repair_design -max_wire_length 100 -slew_margin 30 -cap_margin 20 -verbose
 set_case_analysis 0 $test_mode
+step_digest first_repair_design
 
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -54,13 +67,16 @@ set hold_buffers [get_lib_cells */HB*xp67_ASAP7_75t_L]
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_dont_use $hold_buffers
+step_digest first_hold_repair
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose {*}$::env(SETUP_REPAIR_ARGS)
+step_digest setup_repair
 
 # Only the nets of cells that legalization moves are routed again.
 global_route -start_incremental
 detailed_placement
 optimize_mirroring
 global_route -end_incremental {*}$route_args -congestion_report_file $::env(REPORTS_DIR)/congestion_after_repair.rpt
+step_digest second_route
 estimate_parasitics -global_routing
 
 # REPAIR ON THE FINAL ROUTES
@@ -72,13 +88,16 @@ estimate_parasitics -global_routing
 unset_case_analysis $test_mode
 repair_design -max_wire_length 100 -slew_margin 30 -cap_margin 20 -verbose
 set_case_analysis 0 $test_mode
+step_digest second_repair_design
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_dont_use $hold_buffers
+step_digest second_hold_repair
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$route_args -congestion_report_file $::env(REPORTS_DIR)/congestion_final_repair.rpt
 bank_model 0
+step_digest final_route
 puts "global_route: placement violations [check_placement -verbose]"
 estimate_parasitics -global_routing
 
