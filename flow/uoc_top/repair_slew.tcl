@@ -207,8 +207,60 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_repair_slew_drc.rpt -ve
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-if {[llength $moved]} {
-  detailed_route {*}$route_args
+# The router can stop on a pin of an unchanged cell that finds no access
+# point among the wires kept around it (DRT-1231, run top-29). The wires of
+# every net on that cell and on the cells that touch it are then removed, and
+# the route runs again on the same guides.
+proc access_blocked_nets {pin_name} {
+  set block [ord::get_db_block]
+  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "repair_slew: no instance for pin $pin_name"
+  }
+  set box [$inst getBBox]
+  set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+  set nets [dict create]
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
+        [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+set route_tries 0
+while {[llength $moved]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  incr route_tries
+  if {$route_tries > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
+    error $message
+  }
+  set removed 0
+  foreach net [access_blocked_nets $pin_name] {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  puts "repair_slew: $pin_name has no access point; $removed wires removed around it, route $route_tries runs again"
 }
 if {![design_is_routed]} {
   error "repair_slew: the design has unrouted nets"
