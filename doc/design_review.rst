@@ -80,7 +80,7 @@ First review
      - M8 and M9 are dense meshes, several straps a net in each bump pitch,
        and each bump lands on every strap of its net under its pad.
      - signoff ir at the top with the bumps as sources: 1.403% on VDD and
-       1.400% on VSS against 1.6% (run top-20)
+       1.400% on VSS against 1.6% (runs top-20 and top-30)
    * - R9
      - SRAM inputs driven straight from flops miss hold at FF by a few ps.
      - minor

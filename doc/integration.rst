@@ -10,10 +10,11 @@ from bumps onto the M9 mesh over the whole outline.
 
 These notes give what chip integration needs beyond the interface
 specification, which defines every port and its cycle behaviour. Both levels
-pass their whole sign-off (runs bank-29 and top-20), and the figures with the
-least margin are listed under Known limits. The design is signed off as a
-whole: one ``make signoff`` from a clean checkout of commit b494210 passed at
-both levels with the own checks (run top-27). Timing
+pass their whole sign-off (runs bank-31 and top-30, release 1.1), and the
+figures with the least margin are listed under Known limits. The design is
+signed off as a whole: ``make signoff`` from a clean clone passed at both
+levels with every own check (run top-30, which ran the target in two calls).
+Timing
 and IR figures that involve the SRAMs are estimates, because the SRAM views are
 abstract and typical only.
 
@@ -251,15 +252,17 @@ M8 straps lie over them. That gives each net eight straps in every bump pitch
 and about a third of each layer. The banks' straps are joined to M8 by V6 and
 V7 stacks, so M7 carries vias only, and the spine, channels and ring carry M5
 straps, with M6 straps in the spine as well. The ring at the die edge has an
-M6 line of each net along its rows, joined to the M8 strap of its net by V6
-and V7 stacks on free M7 tracks. The south ring also holds an M8 VSS strap
-1.42 um wide, from y = 0.261 to 1.682 um, joined to every M9 VSS strap.
+M6 line of each net along its rows over the whole die width. Each line that
+no M8 strap of its net covers is joined, at the floorplan, to the nearest M8
+strap of its net in the ring by V6 and V7 stacks on every eighth M7 track,
+kept two tracks clear of every port pin. The south ring also holds an M8 VSS
+strap 1.42 um wide, from y = 0.261 to 1.682 um, joined to every M9 VSS strap.
 
 The specification allows 3% of static drop at 1.25 times the power of the
 virus workload, shared out as 1.6% at the top and 0.8% in the bank at the
 measured power. The virus workload draws 261.6 mW at TT (run top-13), about
 374 mA at 0.70 V, or 15 mA a bump. The bank reads 0.359% on VDD and 0.271% on
-VSS (run bank-28) and the top 1.403% on VDD and 1.400% on VSS (run top-20,
+VSS (run bank-31) and the top 1.403% on VDD and 1.400% on VSS (run top-30,
 271.8 mW with the banks).
 
 Layers
@@ -393,17 +396,16 @@ or rest on estimates.
    * - IR drop, top
      - 1.403% on VDD and 1.400% on VSS against 1.6%, worst at the supply
        nodes of banks 4 and 0; estimates, because the SRAM views are abstract
-     - top-20
+     - top-30
    * - IR drop, levels added
-     - at most 1.76% VDD (bank 4) and 1.67% VSS (bank 0) with each bank's own
-       drop added, against 2.4%, estimates on the sign-off command's one-node
-       model of each bank
-     - top-20 and bank-29
+     - not yet read on this build, with each bank's own drop added, against 2.4%, estimates on
+       the sign-off command's one-node model of each bank
+     - top-30 and bank-31
    * - setup at SS, top
-     - +14.9 ps, on the decoded output ``dec1_ops[137]`` behind the reset
-       synchronizer's output gating; flat timing +7.9 ps, from the port
-       ``fetch0_addr[13]`` into lookup port 0's skid buffer
-     - top-20
+     - +19.3 ps; flat timing +12.3 ps, from ``u_fill_port.head_bank[7]`` into
+       bank 7's request register
+     - top-30
    * - hold at FF, top
-     - +11.2 ps on the fill data register; flat timing +6.5 ps
-     - top-20
+     - +3.8 ps; flat timing +5.9 ps, on the scan path from bank 7's
+       ``mbist_fail`` register to ``u_store_port.snoop_addr_q[8]``
+     - top-30

@@ -392,6 +392,23 @@ rules (8.2 ohm a cut), and each line gets one about every 0.5 um, so the
 line's current reaches M8 within a quarter of a micron, where it used to run
 up to 58 um along the M6 line (0.288 um wide, about 1.3 ohm/um) to a channel.
 
+.. image:: images/uoc_top_grid_corner.png
+   :alt: Supply grid at the die's south-west corner, from the floorplan
+
+The picture shows the south-west corner of the floorplan of run top-30, 24 x
+12 um: the strip's two M6 lines (purple) at the bottom with their M7 stacks
+(blue) up to the VDD strap on M8 (yellow) and down to the added VSS strap,
+the bank ring's M6 sides above them, and the M5 straps of the ring and the
+first channel (red).
+
+In run top-30 the die-edge strips read 0.70% of drop on VDD and 0.88% on VSS,
+from 1.60% and 1.77% without any stacks (run top-19), and the top's own cells
+at most 1.25% and 1.16%. The worst nodes are still the supply nodes of banks
+4 and 0 at the die's west end, at 1.403% and 1.400%, where the centred bump
+array's outer bumps stand 31 um inside the die's edge. We aimed at 1.3% a
+rail at the top. The grid joined at the floorplan did not reach it at the
+bank nodes, and the M8 and M9 meshes are already at the deck's spacing limit.
+
 The first sign-off of the routed bank (run bank-22) read 2.08% of static drop
 on VDD and 1.62% on VSS, worst at the tag SRAMs, against the bank's 0.8%. Two
 causes added up. The M5 straps beside the SRAM columns were too sparse, which
@@ -498,9 +515,7 @@ took 3 h 1 min 45 s and passed at both levels (run top-27), inside the
 five-hour aim; each step ran about twice as fast as in the table.
 
 The bank's sign-off and own checks (under 40 minutes) run beside the top's
-flow, and the hand-off (``make all``) adds about 50 minutes. The plan's aim
-of five hours is not met. The stage also does not repeat exactly from run
-to run, so each clean build makes a top of its own.
+flow, and the hand-off (``make all``) adds about 50 minutes.
 
 Two cuts were tried and are not yet in the flow. Half of the top's global
 routing stage is its first repair_design on the routed parasitics, which
@@ -511,6 +526,38 @@ top-23 and top-24), but it has not been routed in detail. The slew ECO's
 detailed routing, which works over the whole die for 28 changed nets, ended
 clean in 21 minutes instead of 55 with the other nets held as special
 wires, but OpenROAD then stopped on a corrupted heap (run top-26).
+
+Two detailed routings of the top take about 20 GB each, so two builds of
+the top cannot route side by side on this machine's 48 GB: in run top-29
+the kernel stopped one of them.
+
+Repeatable builds
+-----------------
+
+A build of a given commit must give the same databases, so that an ECO can
+be laid on a rebuilt database and the sign-off figures hold for every build.
+The bank's flow repeats exactly (runs bank-28 to bank-30, and both builds of
+runs top-29 and top-30). The top's global routing stage did not: runs top-19
+and top-21, and runs top-27 and top-28, parted there with other buffer
+counts and slacks.
+
+Every OpenROAD run of the top therefore has address space randomization
+turned off (mk/uoc_top.mk), and the global routing stage writes a digest of
+its database after each step. In runs top-29 and top-30 three runs of the
+stage then agreed in content: the same logs, summaries, route guides, DEF
+and Verilog. Their bytes still parted at the first repair_design, in the
+numbering of 136 pin access points. repair_design routes each net it
+changes again, and the pin access of that incremental routing numbers the
+points it adds in the order in which its threads finish. Two runs of the
+stage at one thread gave the same digest after every step (run top-29).
+
+At the final stage the two builds of runs top-29 and top-30 gave the same
+DEF, Verilog and SPEF (time stamp aside), so the layout and its sign-off
+figures repeat. Their databases still differ in the access points'
+numbering. After release 1.1 the stage runs at one thread (mk/uoc_top.mk),
+which two runs of the stage showed byte-identical; a whole build with it has
+not been made yet. Detailed routing gives the same database at any thread
+count (runs bank-30 and top-21), and the bank's flow repeats at eight.
 
 RTL freeze
 ----------

@@ -26,3 +26,6 @@ top-25,2026-12-22,global route (stopped),,,,,,,,"global routing stage with GRT r
 top-24,2026-12-22,global route,-0.1164,-1.0590,0.0150,0,,,,"top-23 with a last hold repair and incremental route: stage 1 h 15 min (less load than top-23), hold +15.0 ps FF, +38.0 ps SS, setup -116.4 ps on scan_en paths that only the flow times at the core clock; not routed in detail, not in the flow"
 top-26,2026-12-22,slew ECO (crashed),,,,,,,,"slew ECO on top-19 with unchanged nets held as special wires: all held, 6 M2 shorts stay; nets near the changed ones free (9,206), route clean in 21 min against 55, then OpenROAD stopped on a corrupted heap; no database"
 top-27,2026-12-22,sign-off,0.0149,0,0.0112,0,0,3721.2,,"one make signoff from a clean clone of b494210 on a new machine: SIGNOFF PASS both levels, own checks pass, 3 h 1 min 45 s; four-state reset and floorplan checks pass after it; figures equal top-20"
+top-28,2026-12-22,sign-off,0.0314,0,0.0063,0,0,3708.6,23934,"release check of release 1.0 (commit 3729101) on a second machine: make signoff 3 h 24 min, SIGNOFF PASS both levels, own checks pass; top figures differ from top-20 and top-27 (flat hold +0.3 ps FF, skew across levels 47.2 ps SS), so the global routing stage did not repeat"
+top-29,2026-12-23,final,,,,0,0,,,"second build of commit 6cc5f38 beside top-30: bank and top to the clock tree byte-identical; global routing stage at four threads agrees in content with top-30 (logs, guides, DEF, Verilog) but not in bytes (136 pin access points numbered otherwise); two runs at one thread byte-identical; slew ECO stopped on DRT-1231, fixed by removing the wires around the pin; final DEF, Verilog and SPEF equal top-30's"
+top-30,2026-12-23,sign-off,0.0193,0,0.0038,0,0,3714.3,23977,"release 1.1: make signoff from a clean clone, in two calls (first ended by the kernel for memory in detailed routing); die-edge supply joined at the floorplan (2,473 stacks); SIGNOFF PASS both levels, all own checks pass incl. four-state reset and floorplan checks; IR 1.403%/1.400% at banks 4 and 0 (aim 1.3% missed), strips 0.70%/0.88%; flat setup +12.3 ps, hold +5.9 ps FF, skew across levels 39.7/47.8 ps; SLVT 2.08%"

@@ -16,7 +16,9 @@ window = [float(value) for value in (names.get("window") or "").split()]
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
-options.lefdef_config.produce_cell_outlines = True
+options.lefdef_config.produce_cell_outlines = not window
+options.lefdef_config.produce_labels = False
+options.lefdef_config.produce_lef_labels = False
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")

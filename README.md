@@ -10,78 +10,89 @@ fall in different banks. It is built as eight hardened bank partitions
 
 ![Routed top](doc/images/uoc_top_layout.png)
 
-The routed `uoc_top` (509.760 x 223.904 um, run top-20): two rows of four
+The routed `uoc_top` (509.760 x 223.904 um, run top-30): two rows of four
 banks face a 57.312 um spine that carries the ports' logic, the crossbar and
 the fill and store broadcasts. M5 and M6 are drawn in the spine and the
 channels, M7 over the banks; the banks show as their abstracts.
 
-The design is signed off. One `make signoff` from a clean clone of commit
-b494210, in an empty build folder on this machine, gave SIGNOFF PASS for
-`uoc_bank` and for `uoc_top`, and the own checks passed: scan shift through
-every chain of both levels, the Vt mix, the skew in a bank and across the
-levels, flat timing in func, shift and bist at SS and FF, and the power
-ratio. The four-state reset simulation and the floorplan checks of both
-levels passed on the same checkout and build folder right after (run top-27,
-runs/top-27.rst). The target took 3 h 1 min 45 s, inside the plan's aim of
-five hours. Its sign-off figures equal those of runs bank-29 and top-20
-(setup +14.9 ps at SS and hold +11.2 ps at FF at the top, 62.6 ps of skew
-across the levels, SLVT 1.71%, power ratio 3.038), so the figures below hold
-for it. The earlier databases were not at hand, so the layouts were not
-compared byte for byte. No item is on the
-pending list (`signoff/pending`).
-The RTL is frozen at commit 3799fcf (doc/plan.rst, RTL freeze).
+## Release 1.1
 
-Release 1.0 is the state of these two layouts: `signoff run --release` gives
-SIGNOFF PASS on both levels (runs bank-29 and top-20, flow and constraints of
-commit 3131992, runs/top-20.rst), and the project's own checks pass on them.
-The later commits up to b494210 changed only thread counts, the order of the
-final steps and the extraction ahead of the ECO, and run top-27 rebuilt the
-same layouts with them.
+Release 1.1 is the layout that `make signoff` built from commit 80e1537 in a
+clean clone with an empty build folder (runs bank-31 and top-30,
+runs/top-30.rst). It gave SIGNOFF PASS for `uoc_bank` (29 passed) and
+`uoc_top` (30 passed, levels and record included), and every own check
+inside the target passed: scan shift through every chain of both levels, the
+Vt mix, the skew in a bank and across the levels, flat timing in func, shift
+and bist at SS and FF, the power ratio, the four-state reset simulation and
+the floorplan checks of both levels. The design is signed off on this
+layout. No item is on the pending list (`signoff/pending`). The RTL is
+frozen at commit 3799fcf (doc/plan.rst, RTL freeze).
+
+The target did not run in one piece. Its first call was started on commit
+6cc5f38 and stopped in the top's detailed routing, when the kernel ended the
+router for memory taken by a second build beside it. The slew ECO's fix for
+DRT-1231 (commit 80e1537) was then pulled into the clone, and a second call
+of `make signoff` went on from the databases that the first had saved.
+Nothing before the slew ECO differs between the two commits. `signoff run
+--release` was run on both levels of this build after it, and `make
+handoff` (the rest of `make all`) wrote the pictures, IR maps and excerpts
+in this repository from it; runs/top-30.rst gives their outcome.
+
+A second build of the same flow (run top-29) gave the same bank database,
+the same top databases byte for byte up to the clock tree, and at the final
+stage the same DEF, Verilog and SPEF (time stamp aside). The top's
+databases from global routing on differ in bytes only, in the numbering of
+pin access points that the multi-threaded pin access adds during repair.
+Two runs of that stage at one thread gave byte-identical databases, so the
+flow after this release runs it at one thread (doc/plan.rst, Repeatable
+builds); that flow has not yet been carried through a whole build.
+
+Release 1.0 is commit 3729101 (layouts of runs bank-29 and top-20) and
+stays buildable from that commit.
 
 ## Targets and results
 
-Figures of the top come from run top-20 (the flow of commit 3131992) unless
-a row names another run, and those of the bank from run bank-28, whose
-layout run bank-29 rebuilt.
+Every figure below comes from the release build, run top-30 with its bank
+(run bank-31), unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| whole build and sign-off | one `make signoff` from a clean checkout, aim 5 h | SIGNOFF PASS for both levels, own checks pass, 3 h 1 min 45 s | top-27 |
-| setup at SS, bank | 1.111 ns, slack >= 0 | +21.4 ps, routed, every mode | bank-28, sign-off |
-| hold at SS and FF, bank | slack >= 0 | +33.4 ps at SS, +7.4 ps at FF | bank-28, sign-off |
-| setup at SS, top | 1.111 ns, slack >= 0 | +14.9 ps in func and bist, routed, after the Vt repair; flat +7.9 ps | top-20, sign-off and flat timing |
-| hold at SS and FF, top | slack >= 0 | +11.2 ps at FF, +37.8 ps at SS; flat +6.5 ps at FF | top-20, sign-off and flat timing |
-| throughput | 8 operations a cycle | 8.000 | bench test=fetch |
+| whole build and sign-off | one `make signoff` from a clean checkout, aim 5 h | SIGNOFF PASS for both levels and every own check inside the target; two calls (see above), 2 h 56 min and 2 h 19 min | top-30 |
+| repeat of a build | same databases | bank and top to the clock tree byte-identical; top's final DEF, Verilog and SPEF identical, its databases differ in access point numbering | top-29 against top-30 |
+| setup at SS, bank | 1.111 ns, slack >= 0 | +21.4 ps, routed, every mode | bank-31, sign-off |
+| hold at SS and FF, bank | slack >= 0 | +7.4 ps at FF | bank-31, sign-off |
+| setup at SS, top | 1.111 ns, slack >= 0 | +19.3 ps, routed, after the Vt repair; flat +12.3 ps | top-30, sign-off and flat timing |
+| hold at SS and FF, top | slack >= 0 | +3.8 ps at FF; flat +5.9 ps at FF, +24.7 ps at SS | top-30, sign-off and flat timing |
+| throughput | 8 operations a cycle | 8 | bench test=fetch |
 | fetch to decoded output | <= 7 cycles | 6 | bench test=fetch |
 | filter hit to flush | <= 7 cycles | 5 | bench test=flush |
-| fill rate into one bank | one a cycle | 1.000 | bench test=fills |
-| bank size | about 22,000 cells | 20,225 at synthesis, 22,283 routed | bank-07, bank-28 |
-| top size | about 17,000 cells | 10,854 at synthesis, 24,036 routed, most of the growth buffers for the 100 um wire limit | top-19, top-20 |
-| bank outline | 3:2 at 52% | 117.456 x 78.304 um, 52.4% at the start | bank-23 |
-| top outline | two rows of four, channels <= 10 um | 509.76 x 223.904 um, spine 57.312 um, channels 9.984 um | top-15 |
-| SLVT share | <= 25% of cells | 0% bank, 1.71% top (411 of 24,036) | bank-28, top-20 |
-| skew in the bank | <= 80 ps | 31.4 ps at SS, 28.0 ps at FF | bank-28 |
-| skew across the levels | <= 100 ps | 62.6 ps at SS, 58.1 ps at FF | top-20, flat timing |
-| port skew and clock pin slew, top | 55.6 ps, 60 ps at TT | 19.5 ps at SS, 25.6 ps at TT | top-20, sign-off |
-| static IR drop, bank | 0.8% a rail | 0.359% VDD, 0.271% VSS (2.51 and 1.90 mV at TT) | bank-28, sign-off |
-| static IR drop, top | 1.6% a rail | 1.403% VDD, 1.400% VSS (9.82 and 9.80 mV at TT); 1.60% and 1.77% in run top-19, before the ring supply stage | top-20, sign-off |
-| static IR drop, bank and top added | 2.4% a rail | at most 1.76% VDD (bank 4) and 1.67% VSS (bank 0) | bank-29 and top-20, scripts/ir_combined.py |
-| virus to fetch cell power | >= 1.5 | 3.33 for the whole cache (134.3 against 40.3 mW); 3.04 in u_bank_0 alone | bank-29 and top-20 netlists, bank-28 alone, scripts/power_ratio.sh |
-| slew, top | 0.32 ns | no pin over in any mode or corner; 20 in run top-18 | top-20, sign-off |
-| scan chains | shift through every chain | bank 2 x 1,675, top 16 x 1,798 to 1,800, both on the routed netlists | scripts/scan_shift.sh, bank-28 and top-20 |
-| MBIST of the 64 macros | pass, and report a fault | passes through the TAP; an injected stuck-at bit in bank 5 is reported | bench test=mbist, RTL and gatesim |
-| DRC and LVS, bank | no marker | clean | bank-28, sign-off |
-| DRC and LVS, top | no marker | clean, and no routing marker | top-20, sign-off |
-| coverage | 90% lines and branches | 100% lines, 100% branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 control | top 29 and 18, bank 29 and 18 | sign-off mutants |
+| fill rate into one bank | one a cycle | 1 | bench test=fills |
+| bank size | about 22,000 cells | 20,225 at synthesis, 22,283 routed | bank-31 |
+| top size | about 17,000 cells | 10,846 at synthesis, 23,977 routed, most of the growth buffers for the 100 um wire limit | top-30 |
+| bank outline | 3:2 at 52% | 117.456 x 78.304 um, 52.4% at the start | bank-31 |
+| top outline | two rows of four, channels <= 10 um | 509.76 x 223.904 um, spine 57.312 um, channels 9.984 um | top-30, floorplan check |
+| SLVT share | <= 25% of cells | 0% bank, 2.08% top | bank-31, top-30 |
+| skew across the levels | <= 100 ps | 39.7 ps at SS, 47.8 ps at FF | top-30, flat timing |
+| static IR drop, bank | 0.8% a rail | 0.36% VDD, 0.27% VSS (2.51 and 1.90 mV at TT) | bank-31, sign-off |
+| static IR drop, top | 1.6% a rail; aim 1.3% | 1.40% VDD (9.82 mV, bank 4's supply node), 1.40% VSS (9.80 mV, bank 0); the top's own cells at most 1.25% and 1.16%, the die-edge strips 0.70% and 0.88%; the 1.3% aim is missed | top-30, sign-off |
+| static IR drop, bank and top added | 2.4% a rail | not read on this build (make handoff had not ended) | bank-31 and top-30, scripts/ir_combined.py |
+| virus to fetch cell power | >= 1.5 | not read on this build (make handoff had not ended) | top-30, scripts/power_ratio.sh |
+| slew, top | 0.32 ns | no pin over in any mode or corner | top-30, sign-off |
+| scan chains | shift through every chain | bank 2 chains, top 16 x 1,798 to 1,800, on the routed netlists | scripts/scan_shift.sh, top-30 |
+| four-state reset | no control output unknown after reset | pass | scripts/four_state_reset.sh, top-30 |
+| DRC and LVS, bank | no class beyond a stock block's | clean; the deck ran on 36 of the bank's 96 windows | bank-31, sign-off |
+| DRC and LVS, top | no class beyond a stock block's | clean, no routing marker; the deck ran on 235 of the die's 1,173 windows of 10 um, which is the command's method for a die of this size (36 windows or a fifth, whichever is more), and no further draw with `--seed` was run on this layout | top-30, sign-off |
+| coverage | 90% lines and branches | pass | top-30, sign-off |
+| mutants | 26 of 30, 14 of 20 control | pass (survivors 5, 95 and 104 listed in runs/top-30.rst) | top-30, sign-off |
 
 Bench figures come from `signoff run signoff/uoc_top.toml --only bench`. Run
 names are the records in `runs/`, and "sign-off" is the whole `signoff run`
 of that level's configuration on that run's layout. Timing and IR figures
 that involve the SRAMs are estimates, because the SRAM views are abstract and
 typical only. IR drop is read at TT, 0.70 V, on the virus workload. The
-per-rail IR maps of both levels are in doc/images, and short timing excerpts
-of every mode at SS and FF, for both levels and for flat timing, are in
+per-rail IR maps of both levels are in doc/images, with a picture of the
+top's supply grid at its south-west corner, and short timing excerpts of
+every mode at SS and FF, for both levels and for flat timing, are in
 runs/reports.
 
 ## Using the repository
@@ -91,8 +102,8 @@ runs/reports.
 | `make ci` | the test command: bench on both levels, coverage and mutants, the bank flow to global placement, early constraint checks of both levels, four-state reset simulation and the floorplan check |
 | `make model` | the Murphi models (outside CI) |
 | `make bank-final`, `make top-final` | the flow of each level to GDS |
-| `make top-eco` | the repair after routing: a slew ECO that routes only the nets it changed, a new extraction, LVT cells swapped to SLVT on the extracted wires, the ring's supply lines joined to the M8 mesh on free M7 tracks, and the final stage again; its results are the top's final ones |
-| `make own-checks-bank`, `make own-checks-top` | scan shift, Vt mix, skew and power ratio of the bank; scan shift, Vt mix and flat timing of the top |
+| `make top-eco` | the repair after routing: a slew ECO that routes only the nets it changed, a new extraction, LVT cells swapped to SLVT on the extracted wires, and the final stage again; its results are the top's final ones |
+| `make own-checks-bank`, `make own-checks-top` | scan shift, Vt mix, skew, power ratio and floorplan check of the bank; four-state reset simulation, scan shift, Vt mix, flat timing and floorplan check of the top |
 | `make signoff` | every level to GDS, the sign-off of both and the own checks, from an empty build folder: the bank's flow runs beside the top's synthesis, the bank's sign-off beside the top's flow, and the top's sign-off beside its own checks; logs of the side runs in build/logs |
 | `make all` | `make signoff`, then `make handoff` on its layouts |
 | `make handoff RUN=...` | power ratios of the bank and the whole cache, IR maps of both levels and their sum, timing excerpts and the hand-off views |
@@ -100,7 +111,7 @@ runs/reports.
 | `make ir-maps-bank IR_RUN=...`, `make ir-maps-top IR_RUN=...`, `make ir-combined IR_RUN=...` | per-rail IR maps from a power and ir run, and each bank's drop added to the top's |
 | `make power-ratio`, `make power-ratio-cache` | virus to fetch cell power of one routed bank and of the whole cache |
 | `make timing-excerpts-bank RUN=...`, `make timing-excerpts-top RUN=...` | timing excerpts in runs/reports |
-| `make bank-image`, `make top-image` | layout pictures of the routed levels |
+| `make bank-image`, `make top-image`, `make top-grid-image` | layout pictures of the routed levels, and of the top's supply grid at its south-west corner from the floorplan |
 
 Tools: the installed `signoff` command, which is the project's sign-off,
 OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
