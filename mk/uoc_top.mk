@@ -77,8 +77,14 @@ top-cts: top-bank-views | $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/4_cts.odb:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-cts
 
+# The global routing stage runs at one thread. At four, the pin access of its
+# repairs' incremental routes numbered the access points it added in the
+# order in which its threads finished, so two builds gave databases of the
+# same content but other bytes; at one thread two runs gave the same database
+# (run top-29).
+TOP_GRT_CORES = 1
 top-grt: top-bank-views | $(TOP_RESULTS)/4_cts.odb
-	$(TOP_FLOW) RUN_LOG_NAME_STEM=5_1_grt run RUN_SCRIPT=flow/uoc_top/global_route.tcl
+	$(TOP_FLOW) NUM_CORES=$(TOP_GRT_CORES) RUN_LOG_NAME_STEM=5_1_grt run RUN_SCRIPT=flow/uoc_top/global_route.tcl
 
 $(TOP_RESULTS)/5_1_grt.odb:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-grt
