@@ -398,7 +398,7 @@ or rest on estimates.
        nodes of banks 4 and 0; estimates, because the SRAM views are abstract
      - top-30
    * - IR drop, levels added
-     - not yet read on this build, with each bank's own drop added, against 2.4%, estimates on
+     - at most 1.762% VDD (bank 4) and 1.671% VSS (bank 0), with each bank's own drop added, against 2.4%, estimates on
        the sign-off command's one-node model of each bank
      - top-30 and bank-31
    * - setup at SS, top

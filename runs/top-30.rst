@@ -113,9 +113,26 @@ markers in the whole die, of which the sample holds about a fifth.
 Hand-off and release runs
 -------------------------
 
-``signoff run --release`` on both levels and ``make handoff RUN=top-30`` were
-started on this build after the target; their outcome is given below as far
-as it was read.
+After the target, ``make handoff RUN=top-30`` (the part of ``make all``
+after ``make signoff``) ran on this build and ended with exit status 0 in
+37 minutes: power ratios, IR maps, the levels' IR added up, timing excerpts
+and the hand-off views. The IR maps in doc/images, the excerpts in
+runs/reports and the layout pictures come from it::
+
+    POWER RATIO PASS: virus/fetch cell power of u_bank_0 3.038, limit 1.5
+    POWER RATIO PASS: virus/fetch cell power of uoc_top with its eight banks 3.332, limit 1.5
+    u_bank_4  VDD      2.52     9.82    12.34   1.762   2.203  PASS
+    u_bank_0  VSS      1.90     9.80    11.70   1.671   2.089  PASS
+    ir_combined: PASS
+
+The whole cache draws 134.3 mW of cell power on the virus workload against
+40.3 mW on the sustained fetch workload. ``make all`` was not called as one
+target, since the sign-off part of it is the target above.
+
+The release bars ran on the same build, each into a folder of its own::
+
+    signoff run signoff/uoc_bank.toml --release   SIGNOFF PASS uoc_bank: 29 passed
+    @@TOPRELEASE@@
 
 What was not run
 ----------------

@@ -75,8 +75,8 @@ Every figure below comes from the release build, run top-30 with its bank
 | skew across the levels | <= 100 ps | 39.7 ps at SS, 47.8 ps at FF | top-30, flat timing |
 | static IR drop, bank | 0.8% a rail | 0.36% VDD, 0.27% VSS (2.51 and 1.90 mV at TT) | bank-31, sign-off |
 | static IR drop, top | 1.6% a rail; aim 1.3% | 1.40% VDD (9.82 mV, bank 4's supply node), 1.40% VSS (9.80 mV, bank 0); the top's own cells at most 1.25% and 1.16%, the die-edge strips 0.70% and 0.88%; the 1.3% aim is missed | top-30, sign-off |
-| static IR drop, bank and top added | 2.4% a rail | not read on this build (make handoff had not ended) | bank-31 and top-30, scripts/ir_combined.py |
-| virus to fetch cell power | >= 1.5 | not read on this build (make handoff had not ended) | top-30, scripts/power_ratio.sh |
+| static IR drop, bank and top added | 2.4% a rail | at most 1.762% VDD (bank 4) and 1.671% VSS (bank 0) | bank-31 and top-30, scripts/ir_combined.py |
+| virus to fetch cell power | >= 1.5 | 3.332 for the whole cache, 3.038 in u_bank_0 alone | top-30, scripts/power_ratio.sh |
 | slew, top | 0.32 ns | no pin over in any mode or corner | top-30, sign-off |
 | scan chains | shift through every chain | bank 2 chains, top 16 x 1,798 to 1,800, on the routed netlists | scripts/scan_shift.sh, top-30 |
 | four-state reset | no control output unknown after reset | pass | scripts/four_state_reset.sh, top-30 |
