@@ -132,7 +132,10 @@ target, since the sign-off part of it is the target above.
 The release bars ran on the same build, each into a folder of its own::
 
     signoff run signoff/uoc_bank.toml --release   SIGNOFF PASS uoc_bank: 29 passed
-    @@TOPRELEASE@@
+    signoff run signoff/uoc_top.toml --release    SIGNOFF PASS uoc_top: 30 passed
+
+The bank's release run took 27 minutes at three jobs and the top's 29 at
+ten, beside the hand-off.
 
 What was not run
 ----------------

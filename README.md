@@ -33,10 +33,12 @@ The target did not run in one piece. Its first call was started on commit
 router for memory taken by a second build beside it. The slew ECO's fix for
 DRT-1231 (commit 80e1537) was then pulled into the clone, and a second call
 of `make signoff` went on from the databases that the first had saved.
-Nothing before the slew ECO differs between the two commits. `signoff run
---release` was run on both levels of this build after it, and `make
+Nothing before the slew ECO differs between the two commits. A third call,
+started in the same folder by mistake, was stopped, and the bank's sign-off
+was run again on the bank GDS that it had rewritten. `signoff run
+--release` gave SIGNOFF PASS on both levels of this build, and `make
 handoff` (the rest of `make all`) wrote the pictures, IR maps and excerpts
-in this repository from it; runs/top-30.rst gives their outcome.
+in this repository from it.
 
 A second build of the same flow (run top-29) gave the same bank database,
 the same top databases byte for byte up to the clock tree, and at the final
