@@ -102,7 +102,7 @@ def main():
     print(f"ir_combined: run {arguments.run}")
     print(f"ir_combined: bank at {bank_power or 'an unstated power'}")
     print(f"ir_combined: top at {top_power or 'an unstated power'}")
-    print(f"{'bank':<9} {'rail':<4} {'bank mV':>8} {'top mV':>8} {'sum mV':>8} {'sum %':>7} "
+    print(f"{'bank':<9} {'rail':<4} {'bank mV':>8} {'node mV':>8} {'top mV':>8} {'sum mV':>8} {'sum %':>7} "
           f"{'x' + format(arguments.scale, 'g') + ' %':>7}  verdict")
 
     supply = supply_of(arguments.top)
@@ -116,27 +116,35 @@ def main():
         bank_mv = bank_pct * supply * 10
         top_pct, top_where = worst_drop(top_items, rail, arguments.top / "report.json")
 
-        # The top's own cells see the top's drop alone, so its worst node is a row of its own.
+        # The solver ties all of a bank's pin segments into one node, whose
+        # drop is a mean over them. A bank's top part is therefore the larger
+        # of that node's drop and the top's worst drop anywhere.
         voltages = bank_pin_voltages(arguments.top, rail)
         nominal = supply if rail == "VDD" else 0.0
-        rows = [(bank, bank_mv, abs(voltages[bank] - nominal) * 1e3) for bank in BANKS]
-        rows.append(("top", 0.0, top_pct * supply * 10))
-        for name, own_mv, top_mv in rows:
+        top_worst_mv = top_pct * supply * 10
+        rows = []
+        for bank in BANKS:
+            node_mv = abs(voltages[bank] - nominal) * 1e3
+            rows.append((bank, bank_mv, node_mv, max(node_mv, top_worst_mv)))
+        rows.append(("top", 0.0, None, top_worst_mv))
+        for name, own_mv, node_mv, top_mv in rows:
             total_mv = own_mv + top_mv
             total_pct = total_mv / supply / 10
             over = total_pct > arguments.limit
             if over:
                 failed.append(f"{name} {rail} {total_pct:.3f}%")
             own = f"{own_mv:8.2f}" if name != "top" else f"{'-':>8}"
-            print(f"{name:<9} {rail:<4} {own} {top_mv:8.2f} {total_mv:8.2f} {total_pct:7.3f} "
+            node = f"{node_mv:8.2f}" if node_mv is not None else f"{'-':>8}"
+            print(f"{name:<9} {rail:<4} {own} {node} {top_mv:8.2f} {total_mv:8.2f} {total_pct:7.3f} "
                   f"{total_pct * arguments.scale:7.3f}  {'FAIL' if over else 'PASS'}")
         print(f"ir_combined: {rail} at {supply:g} V, bank worst {bank_pct:.3f}% at {bank_where}, "
               f"top worst {top_pct:.3f}% at {top_where}")
 
     print(f"ir_combined: limit {arguments.limit:g}% of the supply at the analysed power, "
           f"{arguments.limit * arguments.scale:g}% at {arguments.scale:g} times that power")
-    print("ir_combined: a bank's top part is the drop at the one node in which the top's solver joins "
-          "its supply pins, and its bank part is the bank's own worst drop when fed at those pins")
+    print("ir_combined: node is the drop at the one node in which the top's solver joins a bank's supply "
+          "pins; a bank's top part is the larger of that and the top's worst drop, and its bank part is "
+          "the bank's own worst drop when fed at those pins")
     print("ir_combined: the top row is the worst node of the top's own analysis, with no bank part")
     print("ir_combined: estimate, because the SRAM views are abstract and their power is the specification's")
     if failed:

@@ -94,6 +94,56 @@ if {$corner eq "slow"} {
   if {![regsub {\n  OBS\n.*?\n  END\n} $text "\n$obs" text]} {
     error "abstract: no OBS section in the written LEF"
   }
+  # SUPPLY PIN SEGMENTS
+  # The top's IR solver draws a block's current at the centre of each pin
+  # shape. Written whole, a 117 um M6 strap took all of its current at its
+  # middle, through the few top stacks there (run top-30). Each strap is
+  # therefore written as one segment per M5 strap of its net, centred near
+  # the crossing where the bank's own grid takes the current.
+  set m5 [[ord::get_db_tech] findLayer M5]
+  foreach name {VDD VSS} {
+    set crossings {}
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] == $m5 && [$box getDY] > 10 * $dbu} {
+          lappend crossings [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+    }
+    set crossings [lsort -integer -unique $crossings]
+    if {[llength $crossings] < 2} {
+      error "abstract: $name has [llength $crossings] M5 straps"
+    }
+    if {![regexp "\n  PIN $name\n.*?\n  END $name\n" $text section]} {
+      error "abstract: no PIN $name in the written LEF"
+    }
+    set layer ""
+    set lines {}
+    set segments 0
+    foreach line [split $section "\n"] {
+      regexp {^\s*LAYER (\S+) ;} $line -> layer
+      if {$layer ne "M6" || ![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]
+          || $x1 - $x0 < 4.0} {
+        lappend lines $line
+        continue
+      }
+      set bounds [list [expr {round($x0 * $dbu)}]]
+      foreach left [lrange $crossings 0 end-1] right [lrange $crossings 1 end] {
+        set middle [expr {($left + $right) / 2}]
+        if {$middle > [lindex $bounds end] && $middle < round($x1 * $dbu)} {
+          lappend bounds $middle
+        }
+      }
+      lappend bounds [expr {round($x1 * $dbu)}]
+      foreach left [lrange $bounds 0 end-1] right [lrange $bounds 1 end] {
+        lappend lines "${indent}RECT  [um $left] $y0 [um $right] $y1 ;"
+        incr segments
+      }
+    }
+    set text [string map [list $section [join $lines "\n"]] $text]
+    puts "abstract: $name M6 pins in $segments segments"
+  }
+
   set lef [open $out/uoc_bank.lef w]
   puts -nonewline $lef $text
   close $lef

@@ -85,26 +85,40 @@ foreach inst [$block getInsts] {
     }
     set net [$block findNet $name]
     set swire [lindex [$net getSWires] 0]
+
+    # The abstract writes each strap in segments, and a short stub at its end.
+    set spans [dict create]
     foreach mpin [$mterm getMPins] {
       foreach geometry [$mpin getGeometry] {
-        # The abstract also lists a short stub at the end of each strap.
-        if {[$geometry getTechLayer] != $m6 || [$geometry xMax] - [$geometry xMin] < 4 * $edge_clearance} {
+        if {[$geometry getTechLayer] != $m6} {
           continue
         }
         set local_y [expr {([$geometry yMin] + [$geometry yMax]) / 2}]
-        if {$orient eq "MX"} {
-          set y [expr {[$origin yMax] - $local_y}]
-        } else {
-          set y [expr {[$origin yMin] + $local_y}]
+        set span [list [$geometry xMin] [$geometry xMax]]
+        if {[dict exists $spans $local_y]} {
+          lassign [dict get $spans $local_y] low high
+          set span [list [expr {min($low, [$geometry xMin])}] [expr {max($high, [$geometry xMax])}]]
         }
-        set x_min [expr {[$origin xMin] + [$geometry xMin]}]
-        set x_max [expr {[$origin xMin] + [$geometry xMax]}]
-        set stacks [add_stacks $swire $straps($name) $x_min $x_max $y]
-        if {$stacks == 0} {
-          lappend bare "[$inst getName]/$name at y [ord::dbu_to_microns $y]"
-        }
-        incr total $stacks
+        dict set spans $local_y $span
       }
+    }
+    dict for {local_y span} $spans {
+      lassign $span low high
+      if {$high - $low < 4 * $edge_clearance} {
+        continue
+      }
+      if {$orient eq "MX"} {
+        set y [expr {[$origin yMax] - $local_y}]
+      } else {
+        set y [expr {[$origin yMin] + $local_y}]
+      }
+      set x_min [expr {[$origin xMin] + $low}]
+      set x_max [expr {[$origin xMin] + $high}]
+      set stacks [add_stacks $swire $straps($name) $x_min $x_max $y]
+      if {$stacks == 0} {
+        lappend bare "[$inst getName]/$name at y [ord::dbu_to_microns $y]"
+      }
+      incr total $stacks
     }
   }
 }
