@@ -58,7 +58,10 @@ empty database stops it with the file's name.
 The bank's folder holds the same set under ``uoc_bank``. Its LEF and Liberty
 views come from the script that writes the abstract the top places
 (``flow/uoc_bank/abstract.tcl``), so chip integration sees the bank exactly as
-the top does. The LEF leaves the reserved M6 bands open.
+the top does. The LEF leaves the reserved M6 bands open. It writes each M6
+supply strap of the bank as abutting pin segments, one for each M5 strap of
+its net that crosses it, so that an IR analysis which draws a block's current
+at the centres of its pin shapes draws it where the bank's grid takes it.
 
 Points to note:
 

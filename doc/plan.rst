@@ -403,11 +403,41 @@ first channel (red).
 
 In run top-30 the die-edge strips read 0.70% of drop on VDD and 0.88% on VSS,
 from 1.60% and 1.77% without any stacks (run top-19), and the top's own cells
-at most 1.25% and 1.16%. The worst nodes are still the supply nodes of banks
-4 and 0 at the die's west end, at 1.403% and 1.400%, where the centred bump
-array's outer bumps stand 31 um inside the die's edge. We aimed at 1.3% a
-rail at the top. The grid joined at the floorplan did not reach it at the
-bank nodes, and the M8 and M9 meshes are already at the deck's spacing limit.
+at most 1.25% and 1.16%. The worst nodes were still the bank supply nodes,
+1.21% to 1.40% on VDD, worst at banks 4 and 0. We aimed at 1.3% a rail at the
+top, and the grid joined at the floorplan did not reach it there.
+
+Most of the bank nodes' drop came from the way the top's solver models a block,
+not from the mesh. The solver joins each supply pin shape of a block at the
+shape's centre, and ties all of them to one instance node through 1 mOhm
+links, where it draws the block's whole current. The bank's abstract wrote
+each M6 supply strap as one 117.45 um shape, so about 40 mA a bank entered the
+top's grid at twelve strap centres (thirteen on VSS) and through short stubs
+at the bank's west edge. Near each centre it came down a few single-cut V6
+and V7 stacks and along the 0.288 um strap (about 1.3 ohm/um). We took the
+drop apart on run top-30's layout with sign-off's own IR script, each time
+with some layers' resistance set near zero:
+
+=====================================  ======================  =============
+layers made ideal                      bank nodes, VDD         worst, VDD
+=====================================  ======================  =============
+none (as signed off)                   1.206 to 1.403%         1.403%
+M8, V8 and M9                          0.713 to 0.718%         0.75%
+V6, M7 and V7                          0.611 to 0.823%         1.14%
+M1 to M6 and V1 to V5                  0.286 to 0.323%         0.32%
+=====================================  ======================  =============
+
+In the bank the current leaves each M6 strap at its 44 crossings with the M5
+straps of its net, 2.688 um apart. From run top-31 on, flow/uoc_bank/abstract.tcl
+therefore writes each strap as one pin segment per crossing, centred near it
+(528 segments on VDD, 572 on VSS), and the top's bank supply step joins the
+segments of a strap again before it places its stacks, so the layout is the
+same (15,000 stacks). On run top-30's layout with the split abstract the bank
+nodes read 0.29% to 0.37% on VDD and 0.27% to 0.34% on VSS, and the worst
+nodes are the top's own cells: 1.14% on VDD at the spine's south edge beside
+bank 6, and 0.96% on VSS at the spine's west end. The solver still ties all
+of a bank's segments in one node, whose drop is therefore a mean over them
+and not the worst segment's. We read no drop at single segments.
 
 The first sign-off of the routed bank (run bank-22) read 2.08% of static drop
 on VDD and 1.62% on VSS, worst at the tag SRAMs, against the bank's 0.8%. Two
@@ -449,10 +479,10 @@ or 3.04.
 The levels' drops add, so we also check them together
 (scripts/ir_combined.py). For each bank the bank's own worst drop (0.36% on
 VDD and 0.27% on VSS, run bank-28) is added to the top's drop at that bank's
-supply pins, read from the top's node voltages, against 2.4% at the analysed
-power. The top's analysis joins all supply pins of a bank in one node, so
-the top part is that node's drop and not the worst of the bank's pins. Both
-parts are estimates, because the SRAM views are abstract.
+supply pins, against 2.4% at the analysed power. The top's analysis joins all
+supply pins of a bank in one node, whose drop is a mean over the pins, so the
+top part is the larger of that node's drop and the top's worst drop anywhere.
+Both parts are estimates, because the SRAM views are abstract.
 
 Vt
 --

@@ -29,3 +29,4 @@ top-27,2026-12-22,sign-off,0.0149,0,0.0112,0,0,3721.2,,"one make signoff from a 
 top-28,2026-12-22,sign-off,0.0314,0,0.0063,0,0,3708.6,23934,"release check of release 1.0 (commit 3729101) on a second machine: make signoff 3 h 24 min, SIGNOFF PASS both levels, own checks pass; top figures differ from top-20 and top-27 (flat hold +0.3 ps FF, skew across levels 47.2 ps SS), so the global routing stage did not repeat"
 top-29,2026-12-23,final,,,,0,0,,,"second build of commit 6cc5f38 beside top-30: bank and top to the clock tree byte-identical; global routing stage at four threads agrees in content with top-30 (logs, guides, DEF, Verilog) but not in bytes (136 pin access points numbered otherwise); two runs at one thread byte-identical; slew ECO stopped on DRT-1231, fixed by removing the wires around the pin; final DEF, Verilog and SPEF equal top-30's"
 top-30,2026-12-23,sign-off,0.0193,0,0.0038,0,0,3714.3,23977,"release 1.1: make signoff from a clean clone, in two calls (first ended by the kernel for memory in detailed routing); die-edge supply joined at the floorplan (2,473 stacks); SIGNOFF PASS both levels, all own checks pass incl. four-state reset and floorplan checks; IR 1.403%/1.400% at banks 4 and 0 (aim 1.3% missed), strips 0.70%/0.88%; flat setup +12.3 ps, hold +5.9 ps FF, skew across levels 39.7/47.8 ps; SLVT 2.08%"
+top-31,2026-12-23,IR analysis,,,,,,,,"top-30 layout analysed again by sign-off's IR script: layers made ideal one group at a time (VDD bank nodes 0.71% with M8/M9 ideal, 0.61-0.82% with V6/M7/V7 ideal, 0.29-0.32% with M1-M6 ideal); with the bank abstract's M6 supply straps split at the bank's M5 crossings the bank nodes read 0.29-0.37% VDD, 0.27-0.34% VSS, and the worst nodes are top cells, 1.137% VDD and 0.961% VSS"

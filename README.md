@@ -49,6 +49,13 @@ Two runs of that stage at one thread gave byte-identical databases, so the
 flow after this release runs it at one thread (doc/plan.rst, Repeatable
 builds); that flow has not yet been carried through a whole build.
 
+After this release the bank's abstract writes each M6 supply strap as one
+pin segment per M5 strap of its net, so that the top's IR analysis draws a
+bank's current where the bank's grid takes it (run top-31, doc/plan.rst,
+Power). On top-30's layout the top's worst drop then reads 1.14% on VDD and
+0.96% on VSS, on the top's own cells, against the aim of 1.3%. The build of
+that flow is run top-32.
+
 Release 1.0 is commit 3729101 (layouts of runs bank-29 and top-20) and
 stays buildable from that commit.
 
