@@ -265,7 +265,7 @@ The specification allows 3% of static drop at 1.25 times the power of the
 virus workload, shared out as 1.6% at the top and 0.8% in the bank at the
 measured power. The virus workload draws 261.6 mW at TT (run top-13), about
 374 mA at 0.70 V, or 15 mA a bump. The bank reads 0.359% on VDD and 0.271% on
-VSS (run bank-31) and the top 1.403% on VDD and 1.400% on VSS (run top-30,
+VSS (run bank-32) and the top 1.137% on VDD and 0.961% on VSS (run top-32,
 271.8 mW with the banks).
 
 Layers
@@ -397,18 +397,19 @@ or rest on estimates.
      - figure
      - run
    * - IR drop, top
-     - 1.403% on VDD and 1.400% on VSS against 1.6%, worst at the supply
-       nodes of banks 4 and 0; estimates, because the SRAM views are abstract
-     - top-30
+     - 1.137% on VDD and 0.961% on VSS against 1.6%, worst on the top's own
+       cells in the spine; estimates, because the SRAM views are abstract
+     - top-32
    * - IR drop, levels added
      - at most 1.762% VDD (bank 4) and 1.671% VSS (bank 0), with each bank's own drop added, against 2.4%, estimates on
        the sign-off command's one-node model of each bank
      - top-30 and bank-31
    * - setup at SS, top
-     - +19.3 ps; flat timing +12.3 ps, from ``u_fill_port.head_bank[7]`` into
+     - +20.0 ps; flat timing +12.3 ps, from ``u_fill_port.head_bank[7]`` into
        bank 7's request register
-     - top-30
+     - top-32
    * - hold at FF, top
-     - +3.8 ps; flat timing +5.9 ps, on the scan path from bank 7's
-       ``mbist_fail`` register to ``u_store_port.snoop_addr_q[8]``
-     - top-30
+     - +4.1 ps, from the input ``fetch1_addr[0]``; flat timing +5.9 ps, on the
+       scan path from bank 7's ``mbist_fail`` register to
+       ``u_store_port.snoop_addr_q[8]``
+     - top-32

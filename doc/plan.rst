@@ -584,10 +584,17 @@ stage at one thread gave the same digest after every step (run top-29).
 At the final stage the two builds of runs top-29 and top-30 gave the same
 DEF, Verilog and SPEF (time stamp aside), so the layout and its sign-off
 figures repeat. Their databases still differ in the access points'
-numbering. After release 1.1 the stage runs at one thread (mk/uoc_top.mk),
-which two runs of the stage showed byte-identical; a whole build with it has
-not been made yet. Detailed routing gives the same database at any thread
-count (runs bank-30 and top-21), and the bank's flow repeats at eight.
+numbering. The stage therefore runs at one thread (mk/uoc_top.mk). Two
+builds of commit 18cd173 with it, side by side on one machine (runs top-32
+and top-33), gave the same digest after every step of the stage and the same
+5_1_grt.odb, as well as the same bank and the same top databases before it.
+The second build was stopped in detailed routing to leave the machine's
+memory to the first, so two final databases of this flow have not been
+compared. Detailed routing gives the same database at any thread count (runs
+bank-30 and top-21), and the bank's flow repeats at eight.
+
+At one thread the stage took 1 h 42 min in run top-32, against 1 h 13 min to
+1 h 35 min at four.
 
 RTL freeze
 ----------

@@ -1,5 +1,5 @@
 top-31: the bank's supply pins at the top's IR analysis
-======================================================
+=======================================================
 
 Run top-30 met every target but the aim of 1.3% of static drop a rail at the
 top: the bank supply nodes read 1.21% to 1.40% on VDD and 1.12% to 1.40% on

@@ -10,89 +10,81 @@ fall in different banks. It is built as eight hardened bank partitions
 
 ![Routed top](doc/images/uoc_top_layout.png)
 
-The routed `uoc_top` (509.760 x 223.904 um, run top-30): two rows of four
+The routed `uoc_top` (509.760 x 223.904 um, run top-32): two rows of four
 banks face a 57.312 um spine that carries the ports' logic, the crossbar and
 the fill and store broadcasts. M5 and M6 are drawn in the spine and the
 channels, M7 over the banks; the banks show as their abstracts.
 
 ## Release 1.1
 
-Release 1.1 is the layout that `make signoff` built from commit 80e1537 in a
-clean clone with an empty build folder (runs bank-31 and top-30,
-runs/top-30.rst). It gave SIGNOFF PASS for `uoc_bank` (29 passed) and
-`uoc_top` (30 passed, levels and record included), and every own check
-inside the target passed: scan shift through every chain of both levels, the
-Vt mix, the skew in a bank and across the levels, flat timing in func, shift
-and bist at SS and FF, the power ratio, the four-state reset simulation and
-the floorplan checks of both levels. The design is signed off on this
-layout. No item is on the pending list (`signoff/pending`). The RTL is
-frozen at commit 3799fcf (doc/plan.rst, RTL freeze).
+Release 1.1 is the layout that one call of `make signoff` built from commit
+18cd173 in a clean clone with an empty build folder (runs bank-32 and top-32,
+runs/top-32.rst). It ran in 5 h 8 min and gave SIGNOFF PASS for `uoc_bank`
+(29 passed) and `uoc_top` (30 passed, levels and record included), and
+every own check inside the target passed: scan shift through every chain of
+both levels, the Vt mix, the skew in a bank and across the levels, flat
+timing in func, shift and bist at SS and FF, the power ratio, the four-state
+reset simulation and the floorplan checks of both levels. The design is
+signed off on this layout. No item is on the pending list (`signoff/pending`).
+The RTL is frozen at commit 3799fcf (doc/plan.rst, RTL freeze). `signoff run
+--release` gave SIGNOFF PASS on both levels of this build, and the targets of
+`make handoff` (the rest of `make all`) wrote the pictures, IR maps and
+excerpts in this repository from it.
 
-The target did not run in one piece. Its first call was started on commit
-6cc5f38 and stopped in the top's detailed routing, when the kernel ended the
-router for memory taken by a second build beside it. The slew ECO's fix for
-DRT-1231 (commit 80e1537) was then pulled into the clone, and a second call
-of `make signoff` went on from the databases that the first had saved.
-Nothing before the slew ECO differs between the two commits. A third call,
-started in the same folder by mistake, was stopped, and the bank's sign-off
-was run again on the bank GDS that it had rewritten. `signoff run
---release` gave SIGNOFF PASS on both levels of this build, and `make
-handoff` (the rest of `make all`) wrote the pictures, IR maps and excerpts
-in this repository from it.
+This flow writes each M6 supply strap of the bank's abstract as one pin
+segment per M5 strap of its net, so that the top's IR analysis draws a bank's
+current where the bank's grid takes it (run top-31, doc/plan.rst, Power).
+The top's worst drop is now 1.14% on VDD and 0.96% on VSS, on the top's
+own cells, within the aim of 1.3%. The slew ECO's router ended its rounds
+with 347 markers in its own report (328 in run top-30), which neither
+sign-off nor OpenROAD's own checker finds in the final database; the cause
+was not found (runs/top-32.rst).
 
-A second build of the same flow (run top-29) gave the same bank database,
-the same top databases byte for byte up to the clock tree, and at the final
-stage the same DEF, Verilog and SPEF (time stamp aside). The top's
-databases from global routing on differ in bytes only, in the numbering of
-pin access points that the multi-threaded pin access adds during repair.
-Two runs of that stage at one thread gave byte-identical databases, so the
-flow after this release runs it at one thread (doc/plan.rst, Repeatable
-builds); that flow has not yet been carried through a whole build.
-
-After this release the bank's abstract writes each M6 supply strap as one
-pin segment per M5 strap of its net, so that the top's IR analysis draws a
-bank's current where the bank's grid takes it (run top-31, doc/plan.rst,
-Power). On top-30's layout the top's worst drop then reads 1.14% on VDD and
-0.96% on VSS, on the top's own cells, against the aim of 1.3%. The build of
-that flow is run top-32.
+A second build of the same commit beside it (run top-33) gave the same bank
+database and the same top databases byte for byte up to and including global
+routing, the stage that did not repeat before (doc/plan.rst, Repeatable
+builds). It was stopped as its detailed routing began, to leave the
+machine's memory to this build, so the final databases of two builds have not
+been compared.
 
 Release 1.0 is commit 3729101 (layouts of runs bank-29 and top-20) and
-stays buildable from that commit.
+stays buildable from that commit. The layout of run top-30 (commit 80e1537)
+was the first build of release 1.1, made in two calls of the target.
 
 ## Targets and results
 
-Every figure below comes from the release build, run top-30 with its bank
-(run bank-31), unless a row names another run.
+Every figure below comes from the release build, run top-32 with its bank
+(run bank-32), unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| whole build and sign-off | one `make signoff` from a clean checkout, aim 5 h | SIGNOFF PASS for both levels and every own check inside the target; two calls (see above), 2 h 56 min and 2 h 19 min | top-30 |
-| repeat of a build | same databases | bank and top to the clock tree byte-identical; top's final DEF, Verilog and SPEF identical, its databases differ in access point numbering | top-29 against top-30 |
-| setup at SS, bank | 1.111 ns, slack >= 0 | +21.4 ps, routed, every mode | bank-31, sign-off |
-| hold at SS and FF, bank | slack >= 0 | +7.4 ps at FF | bank-31, sign-off |
-| setup at SS, top | 1.111 ns, slack >= 0 | +19.3 ps, routed, after the Vt repair; flat +12.3 ps | top-30, sign-off and flat timing |
-| hold at SS and FF, top | slack >= 0 | +3.8 ps at FF; flat +5.9 ps at FF, +24.7 ps at SS | top-30, sign-off and flat timing |
+| whole build and sign-off | one `make signoff` from a clean checkout, aim 5 h | SIGNOFF PASS for both levels and every own check inside the target, in one call of 5 h 8 min, beside a second build until its detailed routing | top-32 |
+| repeat of a build | same databases | bank, and top up to and including global routing, byte-identical; the second build was stopped as its detailed routing began, so the final databases were not compared | top-33 against top-32 |
+| setup at SS, bank | 1.111 ns, slack >= 0 | +21.4 ps, routed, every mode | bank-32, sign-off |
+| hold at SS and FF, bank | slack >= 0 | +7.4 ps at FF | bank-32, sign-off |
+| setup at SS, top | 1.111 ns, slack >= 0 | +20.0 ps, routed, after the Vt repair; flat +12.3 ps | top-32, sign-off and flat timing |
+| hold at SS and FF, top | slack >= 0 | +4.1 ps at FF; flat +5.9 ps at FF, +24.7 ps at SS | top-32, sign-off and flat timing |
 | throughput | 8 operations a cycle | 8 | bench test=fetch |
 | fetch to decoded output | <= 7 cycles | 6 | bench test=fetch |
 | filter hit to flush | <= 7 cycles | 5 | bench test=flush |
 | fill rate into one bank | one a cycle | 1 | bench test=fills |
-| bank size | about 22,000 cells | 20,225 at synthesis, 22,283 routed | bank-31 |
-| top size | about 17,000 cells | 10,846 at synthesis, 23,977 routed, most of the growth buffers for the 100 um wire limit | top-30 |
-| bank outline | 3:2 at 52% | 117.456 x 78.304 um, 52.4% at the start | bank-31 |
-| top outline | two rows of four, channels <= 10 um | 509.76 x 223.904 um, spine 57.312 um, channels 9.984 um | top-30, floorplan check |
-| SLVT share | <= 25% of cells | 0% bank, 2.08% top | bank-31, top-30 |
-| skew across the levels | <= 100 ps | 39.7 ps at SS, 47.8 ps at FF | top-30, flat timing |
-| static IR drop, bank | 0.8% a rail | 0.36% VDD, 0.27% VSS (2.51 and 1.90 mV at TT) | bank-31, sign-off |
-| static IR drop, top | 1.6% a rail; aim 1.3% | 1.40% VDD (9.82 mV, bank 4's supply node), 1.40% VSS (9.80 mV, bank 0); the top's own cells at most 1.25% and 1.16%, the die-edge strips 0.70% and 0.88%; the 1.3% aim is missed | top-30, sign-off |
-| static IR drop, bank and top added | 2.4% a rail | at most 1.762% VDD (bank 4) and 1.671% VSS (bank 0) | bank-31 and top-30, scripts/ir_combined.py |
-| virus to fetch cell power | >= 1.5 | 3.332 for the whole cache, 3.038 in u_bank_0 alone | top-30, scripts/power_ratio.sh |
-| slew, top | 0.32 ns | no pin over in any mode or corner | top-30, sign-off |
-| scan chains | shift through every chain | bank 2 chains, top 16 x 1,798 to 1,800, on the routed netlists | scripts/scan_shift.sh, top-30 |
-| four-state reset | no control output unknown after reset | pass | scripts/four_state_reset.sh, top-30 |
-| DRC and LVS, bank | no class beyond a stock block's | clean; the deck ran on 36 of the bank's 96 windows | bank-31, sign-off |
-| DRC and LVS, top | no class beyond a stock block's | clean, no routing marker; the deck ran on 235 of the die's 1,173 windows of 10 um, which is the command's method for a die of this size (36 windows or a fifth, whichever is more), and no further draw with `--seed` was run on this layout | top-30, sign-off |
-| coverage | 90% lines and branches | pass | top-30, sign-off |
-| mutants | 26 of 30, 14 of 20 control | pass (survivors 5, 95 and 104 listed in runs/top-30.rst) | top-30, sign-off |
+| bank size | about 22,000 cells | 20,225 at synthesis, 22,283 routed | bank-32 |
+| top size | about 17,000 cells | 10,846 at synthesis, 23,977 routed, most of the growth buffers for the 100 um wire limit | top-32 |
+| bank outline | 3:2 at 52% | 117.456 x 78.304 um, 52.4% at the start | bank-32 |
+| top outline | two rows of four, channels <= 10 um | 509.76 x 223.904 um, spine 57.312 um, channels 9.984 um | top-32, floorplan check |
+| SLVT share | <= 25% of cells | 0% bank, 2.06% top | bank-32, top-32 |
+| skew across the levels | <= 100 ps | 39.7 ps at SS, 48.1 ps at FF | top-32, flat timing |
+| static IR drop, bank | 0.8% a rail | 0.36% VDD, 0.27% VSS (2.51 and 1.90 mV at TT) | bank-32, sign-off |
+| static IR drop, top | 1.6% a rail; aim 1.3% | 1.14% VDD (7.96 mV) and 0.96% VSS (6.73 mV), both on the top's own cells in the spine; bank supply nodes at most 0.37% and 0.34%, the die-edge strips 0.47% and 0.50% | top-32, sign-off |
+| static IR drop, bank and top added | 2.4% a rail | at most 1.497% VDD and 1.232% VSS, the bank's own worst drop added to the top's worst node, which is larger than every bank node | bank-32 and top-32, scripts/ir_combined.py |
+| virus to fetch cell power | >= 1.5 | 3.332 for the whole cache, 3.038 in u_bank_0 alone | top-32, scripts/power_ratio.sh |
+| slew, top | 0.32 ns | no pin over in any mode or corner | top-32, sign-off |
+| scan chains | shift through every chain | bank 2 chains, top 16 chains of 28,782 scan flops in all, on the routed netlists | scripts/scan_shift.sh, top-32 |
+| four-state reset | no control output unknown after reset | pass | scripts/four_state_reset.sh, top-32 |
+| DRC and LVS, bank | no class beyond a stock block's | clean; the deck ran on 36 of the bank's 96 windows | bank-32, sign-off |
+| DRC and LVS, top | no class beyond a stock block's | clean, no routing marker; the deck ran on 235 of the die's 1,173 windows of 10 um, which is the command's method for a die of this size (36 windows or a fifth, whichever is more), and no further draw with `--seed` was run on this layout | top-32, sign-off |
+| coverage | 90% lines and branches | pass | top-32, sign-off |
+| mutants | 26 of 30, 14 of 20 control | pass (survivors 5, 95 and 104, as in run top-30) | top-32, sign-off |
 
 Bench figures come from `signoff run signoff/uoc_top.toml --only bench`. Run
 names are the records in `runs/`, and "sign-off" is the whole `signoff run`
