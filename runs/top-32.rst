@@ -147,7 +147,8 @@ The release bars ran on this build, each into a folder of its own::
     signoff run signoff/uoc_top.toml --release    SIGNOFF PASS uoc_top: 30 passed
 
 The bank's took 12 minutes at six jobs, while the top's global routing ran,
-and the top's 37 at five, beside the top's own sign-off. The targets of
+and the top's 61 minutes at five, beside the top's own sign-off and the
+hand-off targets. The targets of
 ``make handoff RUN=top-32`` (the part of ``make all`` after ``make
 signoff``) ran in its order but in two calls, the first beside the top's
 sign-off and the second after it, since the timing excerpts read that
