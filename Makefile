@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 8
 
 include $(wildcard mk/*.mk)
 
-.PHONY: ci bench mutants early checks own-checks-bank own-checks-top signoff-bank signoff-top handoff signoff all
+.PHONY: ci bench mutants early checks own-checks-bank own-checks-top signoff-bank signoff-top handoff signoff all compare-builds
 
 # FUNCTION
 bench:
@@ -90,6 +90,14 @@ signoff:
 	tail -n 40 $(SIGNOFF_LOGS)/signoff_top.log; \
 	echo "signoff: top sign-off exit $$top ($(SIGNOFF_LOGS)/signoff_top.log), top own checks exit $$own"; \
 	test $$top = 0 -a $$own = 0
+
+# REPEAT
+# The results of this build against another build folder of the same commit
+# (OTHER=path), each level's databases byte for byte, and its SPEF and GDS
+# without the dates that their writers put in.
+compare-builds:
+	@test -n "$(OTHER)" || { echo "compare-builds: set OTHER to the other build folder"; exit 1; }
+	python3 scripts/compare_builds.py build $(OTHER)
 
 # Every result: the whole build and sign-off, then the hand-off on its layouts.
 all: signoff

@@ -588,10 +588,12 @@ numbering. The stage therefore runs at one thread (mk/uoc_top.mk). Two
 builds of commit 18cd173 with it, side by side on one machine (runs top-32
 and top-33), gave the same digest after every step of the stage and the same
 5_1_grt.odb, as well as the same bank and the same top databases before it.
-The second build was stopped in detailed routing to leave the machine's
-memory to the first, so two final databases of this flow have not been
-compared. Detailed routing gives the same database at any thread count (runs
-bank-30 and top-21), and the bank's flow repeats at eight.
+The second build was then finished from that database, and its final
+database, DEF, Verilog and SDC are the same bytes as the first build's, and
+its SPEF and GDS differ only in the dates that their writers put in (run
+top-33, ``make compare-builds``). Detailed routing gives the same database
+at any thread count (runs bank-30 and top-21), and the bank's flow repeats
+at eight.
 
 At one thread the stage took 1 h 42 min in run top-32, against 1 h 13 min to
 1 h 35 min at four.

@@ -100,7 +100,9 @@ routers would have needed about 45 GB together, so the second was stopped
 and then ended, and its final database was never written. Detailed routing
 gave the same database at any thread count in runs bank-30 and top-21, and
 runs top-29 and top-30 gave the same final DEF, Verilog and SPEF, but two
-final databases of this flow have not been compared.
+final databases of this flow have not been compared. The second build was
+finished later from its saved global routing database, and its final results
+equal this build's (runs/top-33.rst).
 
 DRC markers of the stock classes
 --------------------------------
@@ -169,8 +171,10 @@ What was not run
 ----------------
 
 - The second build's detailed routing and later stages, so the final
-  databases of two builds of this flow were not compared (above).
-- A further DRC draw of this layout with ``--seed``.
+  databases of two builds of this flow were not compared (above). They were
+  run and compared later (runs/top-33.rst).
+- A further DRC draw of this layout with ``--seed``. Two were run later
+  (runs/top-33.rst).
 - The flat hold margin at FF is +5.9 ps, on the scan path from bank 7's
   ``mbist_fail`` register to ``u_store_port.snoop_addr_q[8]``. The top's
   view of the bank reads the same path at +10.1 ps, so the view is 4.2 ps

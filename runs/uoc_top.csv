@@ -31,4 +31,4 @@ top-29,2026-12-23,final,,,,0,0,,,"second build of commit 6cc5f38 beside top-30: 
 top-30,2026-12-23,sign-off,0.0193,0,0.0038,0,0,3714.3,23977,"release 1.1: make signoff from a clean clone, in two calls (first ended by the kernel for memory in detailed routing); die-edge supply joined at the floorplan (2,473 stacks); SIGNOFF PASS both levels, all own checks pass incl. four-state reset and floorplan checks; IR 1.403%/1.400% at banks 4 and 0 (aim 1.3% missed), strips 0.70%/0.88%; flat setup +12.3 ps, hold +5.9 ps FF, skew across levels 39.7/47.8 ps; SLVT 2.08%"
 top-31,2026-12-23,IR analysis,,,,,,,,"top-30 layout analysed again by sign-off's IR script: layers made ideal one group at a time (VDD bank nodes 0.71% with M8/M9 ideal, 0.61-0.82% with V6/M7/V7 ideal, 0.29-0.32% with M1-M6 ideal); with the bank abstract's M6 supply straps split at the bank's M5 crossings the bank nodes read 0.29-0.37% VDD, 0.27-0.34% VSS, and the worst nodes are top cells, 1.137% VDD and 0.961% VSS"
 top-32,2026-12-23,sign-off,0.0200,0,0.0041,0,0,3714.3,23977,"release 1.1: one make signoff of commit 18cd173 from a clean clone, 5 h 8 min beside a second build; bank abstract's supply straps split at the bank's M5 crossings; SIGNOFF PASS both levels and all own checks; IR 1.137% VDD / 0.961% VSS on top cells (aim 1.3% met), bank nodes at most 0.372% / 0.338%, strips 0.47% / 0.50%; flat setup +12.3 ps, hold +5.9 ps FF, skew across levels 39.7/48.1 ps; SLVT 2.06%; global routing stage at one thread 1 h 42 min; release runs pass"
-top-33,2026-12-23,detailed route,,,,0,,,,"second build of commit 18cd173 beside top-32: bank, and top to global routing, byte-identical to top-32 (every step digest and 5_1_grt.odb ec00997b); stopped and ended at the start of detailed routing to leave memory to top-32, so no final database"
+top-33,2026-12-23,final,,,,0,0,3714.3,23977,"second build of commit 18cd173: finished from its saved global routing database by make top-eco (67 min); every result the same as top-32's by scripts/compare_builds.py (final 6_final.odb 29e1f7f8 byte for byte, SPEF and GDS but for their dates); slew ECO router again 347 end-of-round markers"

@@ -40,12 +40,13 @@ with 347 markers in its own report (328 in run top-30), which neither
 sign-off nor OpenROAD's own checker finds in the final database; the cause
 was not found (runs/top-32.rst).
 
-A second build of the same commit beside it (run top-33) gave the same bank
-database and the same top databases byte for byte up to and including global
-routing, the stage that did not repeat before (doc/plan.rst, Repeatable
-builds). It was stopped as its detailed routing began, to leave the
-machine's memory to this build, so the final databases of two builds have not
-been compared.
+A second build of the same commit (run top-33, runs/top-33.rst) gave the
+same bank and top databases byte for byte at every stage, the final ones
+included, and the same SPEF and GDS but for the dates that their writers put
+in (`make compare-builds`, doc/plan.rst, Repeatable builds). It was built
+beside this one up to global routing, and finished from its saved global
+routing database afterwards. `make handoff RUN=top-32` ran once more on this
+build in one call and wrote the same excerpts and IR maps, byte for byte.
 
 Release 1.0 is commit 3729101 (layouts of runs bank-29 and top-20) and
 stays buildable from that commit. The layout of run top-30 (commit 80e1537)
@@ -59,7 +60,7 @@ Every figure below comes from the release build, run top-32 with its bank
 | target | limit | measured | run |
 |---|---|---|---|
 | whole build and sign-off | one `make signoff` from a clean checkout, aim 5 h | SIGNOFF PASS for both levels and every own check inside the target, in one call of 5 h 8 min, beside a second build until its detailed routing | top-32 |
-| repeat of a build | same databases | bank, and top up to and including global routing, byte-identical; the second build was stopped as its detailed routing began, so the final databases were not compared | top-33 against top-32 |
+| repeat of a build | same databases | bank and top databases byte-identical at every stage, the final ones included; SPEF and GDS the same but for their dates | top-33 against top-32, scripts/compare_builds.py |
 | setup at SS, bank | 1.111 ns, slack >= 0 | +21.4 ps, routed, every mode | bank-32, sign-off |
 | hold at SS and FF, bank | slack >= 0 | +7.4 ps at FF | bank-32, sign-off |
 | setup at SS, top | 1.111 ns, slack >= 0 | +20.0 ps, routed, after the Vt repair; flat +12.3 ps | top-32, sign-off and flat timing |
@@ -82,7 +83,7 @@ Every figure below comes from the release build, run top-32 with its bank
 | scan chains | shift through every chain | bank 2 chains, top 16 chains of 28,782 scan flops in all, on the routed netlists | scripts/scan_shift.sh, top-32 |
 | four-state reset | no control output unknown after reset | pass | scripts/four_state_reset.sh, top-32 |
 | DRC and LVS, bank | no class beyond a stock block's | clean; the deck ran on 36 of the bank's 96 windows | bank-32, sign-off |
-| DRC and LVS, top | no class beyond a stock block's | clean, no routing marker; the deck ran on 235 of the die's 1,173 windows of 10 um, which is the command's method for a die of this size (36 windows or a fifth, whichever is more), and no further draw with `--seed` was run on this layout | top-32, sign-off |
+| DRC and LVS, top | no class beyond a stock block's | clean, no routing marker; the deck ran on 235 of the die's 1,173 windows of 10 um, which is the command's method for a die of this size (36 windows or a fifth, whichever is more); two further draws of 235 windows each (`--seed 13` and `--seed 14`) found no marker outside the stock classes either | top-32, sign-off and two DRC draws (runs/top-33.rst) |
 | coverage | 90% lines and branches | pass | top-32, sign-off |
 | mutants | 26 of 30, 14 of 20 control | pass (survivors 5, 95 and 104, as in run top-30) | top-32, sign-off |
 
@@ -112,6 +113,7 @@ runs/reports.
 | `make ir-maps-bank IR_RUN=...`, `make ir-maps-top IR_RUN=...`, `make ir-combined IR_RUN=...` | per-rail IR maps from a power and ir run, and each bank's drop added to the top's |
 | `make power-ratio`, `make power-ratio-cache` | virus to fetch cell power of one routed bank and of the whole cache |
 | `make timing-excerpts-bank RUN=...`, `make timing-excerpts-top RUN=...` | timing excerpts in runs/reports |
+| `make compare-builds OTHER=...` | each level's results in build/ against another build folder of the same commit, databases byte for byte, SPEF and GDS without their dates |
 | `make bank-image`, `make top-image`, `make top-grid-image` | layout pictures of the routed levels, and of the top's supply grid at its south-west corner from the floorplan |
 
 Tools: the installed `signoff` command, which is the project's sign-off,
