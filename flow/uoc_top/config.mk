@@ -103,6 +103,12 @@ export TOP_LEAF_REACH_UM = 40
 export TOP_VT_SETUP_MARGIN_PS = 15
 export TOP_GROUP_GAP_UM = 24
 
+# The slew ECO repairs hold after routing to this margin. Release 1.1 is built
+# at 0. At 15 ps, the flow's margin before routing, run top-34 added 57 hold
+# buffers and raised the top's hold at FF from +4.1 to +11.1 ps and the flat
+# hold out of the banks from +5.9 to +23.6 ps, with setup unchanged.
+export TOP_ECO_HOLD_MARGIN_PS = 0
+
 # Setup repair after the tree may not clone registers, since a clone stays on
 # its original's leaf net wherever it is placed.
 export SETUP_REPAIR_ARGS = -skip_gate_cloning

@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
 # REPAIR
 # Fillers make room for the new buffers and come back after legalization.
 # Slew and capacitance are repaired to the limits themselves, since the
-# parasitics are extracted, then hold without a margin.
+# parasitics are extracted, then hold to TOP_ECO_HOLD_MARGIN_PS.
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -128,7 +128,7 @@ set hold_buffers [get_lib_cells -quiet */HB*xp67_ASAP7_75t_L]
 if {[llength $hold_buffers]} {
   unset_dont_use $hold_buffers
 }
-repair_timing -hold -hold_margin 0 -verbose
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN_PS) -verbose
 if {[llength $hold_buffers]} {
   set_dont_use $hold_buffers
 }
