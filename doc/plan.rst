@@ -499,7 +499,8 @@ crossbar. The routed top is therefore repaired in two steps (``make
 top-eco``):
 
 - A slew ECO (flow/uoc_top/repair_slew.tcl) repairs slew and capacitance to
-  the limits on the final extraction, and hold without a margin. Since
+  the limits on the final extraction, and hold to TOP_ECO_HOLD_MARGIN_PS,
+  which is 0 in release 1.1. Since
   repair_design buffers along a net's Steiner tree, it cannot see a detour
   of the routed wire, so the loads over the limit are first split off behind
   a buffer halfway to their driver. In run top-19 that took the top from 35
@@ -512,6 +513,13 @@ top-eco``):
 - After a new extraction, the last setup misses are closed by swapping LVT
   cells to SLVT (flow/uoc_top/repair_vt.tcl). The two flavours share
   footprint and pins, so no wire moves.
+
+Hold before routing is repaired with 15 ps of margin, and routing takes
+about 10 ps of it (+4.1 ps at FF on the top's own paths in run top-32). A
+trial of the slew ECO with a 15 ps margin (run top-34) added 57 hold buffers
+and raised that to +11.1 ps, and the flat hold out of the banks from +5.9 to
++23.6 ps, with setup unchanged. It is not in release 1.1, since it makes a
+new layout.
 
 Build time
 ----------

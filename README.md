@@ -48,6 +48,15 @@ beside this one up to global routing, and finished from its saved global
 routing database afterwards. `make handoff RUN=top-32` ran once more on this
 build in one call and wrote the same excerpts and IR maps, byte for byte.
 
+Hold is repaired before routing with 15 ps of margin, on the top's own
+paths and, through the bank's fast view, on the paths that leave or enter a
+bank. Routing takes about 10 ps of it, and the slew ECO repairs hold to 0 ps
+(TOP_ECO_HOLD_MARGIN_PS), so the release's hold at FF is +4.1 ps on the
+top's own paths and +5.9 ps flat, out of bank 7. A trial of the ECO at
+15 ps on the same routed database (run top-34, not a release) added 57 hold
+buffers and read +11.1 ps and +23.6 ps, with setup unchanged. Its DRC, IR
+and release run were not run.
+
 Release 1.0 is commit 3729101 (layouts of runs bank-29 and top-20) and
 stays buildable from that commit. The layout of run top-30 (commit 80e1537)
 was the first build of release 1.1, made in two calls of the target.
