@@ -138,7 +138,9 @@ violation on the final database, and LVS passed. OpenROAD's own checker
 short on the final database, against 361 of the same kinds on the routed
 database before the ECO, for which the router had reported none. The ECO
 report's shorts are therefore not in the final database. Why the router
-reported them at the end of its rounds was not found.
+reported them at the end of its rounds was not found. It was found later: they are
+the markers of the router's first call, stopped by DRT-1231, carried through
+the second call (runs/top-33.rst).
 
 Hand-off and release runs
 -------------------------

@@ -72,10 +72,38 @@ With the release sign-off's own draw, 705 window draws of the die's 1,173
 (some windows may be drawn more than once) found no marker outside the
 stock classes.
 
+The slew ECO router's markers
+-----------------------------
+
+The markers that the slew ECO's router reports at the end of its rounds
+(runs/top-32.rst) are those of its first call, which stops on DRT-1231. The
+second call, in the same session, starts its first round with the same
+count and ends its last round with it again::
+
+        Completing 60% with 347 violations.
+    [ERROR DRT-1231] Pin u_crossbar_0.ops_q\[27\]$_DFF_P_/SE does not have access point
+    repair_slew: u_crossbar_0.ops_q\[27\]$_DFF_P_/SE has no access point; 41 wires removed around it, route 1 runs again
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 347 violations.
+    ...
+    [INFO DRT-0199]   Number of violations = 1681.
+    ...
+    [INFO DRT-0199]   Number of violations = 347.
+
+The count at the stop equals the final count in every run that has the log:
+328 in run top-30, 347 in runs top-32 and top-33, and 510 in run top-34.
+The first call's markers therefore stay in the router's list through the
+second call. That call's first round ended with 1,681 markers, and its
+fourth round brought them down to the first call's count, which no later
+round changed. This is why the
+report's shorts are not in the final database, which sign-off's routing
+check, LVS and OpenROAD's own checker find free of them. The flow still
+writes that report, so it overstates the markers by the first call's count.
+
 What was not run
 ----------------
 
 - The sign-off command was not run on top-33's own folder, since its results
   are the same as top-32's.
-- The cause of the slew ECO router's end-of-round markers (runs/top-32.rst)
-  was not found in this run either.
+- No change to the slew ECO was made for the stale markers. Opening the
+  DRT-1231 pin before the first call would avoid them.

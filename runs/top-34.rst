@@ -81,9 +81,9 @@ What was not run
 - DRC, IR and the rest of the sign-off, the release run and the other own
   checks, on this database.
 - A second build of the trial ECO, so its repeat is not shown.
-- The ECO router's report grew with the rerouted nets, to 510 markers. The
-  sign-off's routing check and LVS pass, as for run top-32, and the cause of
-  the report's markers is still not known (runs/top-32.rst).
+- The ECO router's report grew to 510 markers, which are those of its first
+  call, stopped by DRT-1231 at that count (runs/top-33.rst). The sign-off's
+  routing check and LVS pass, as for run top-32.
 
 Release 1.1 stays at a margin of 0, because a change of the ECO makes a
 new layout, which needs a whole build from a clean checkout, its repeat and

@@ -37,8 +37,9 @@ current where the bank's grid takes it (run top-31, doc/plan.rst, Power).
 The top's worst drop is now 1.14% on VDD and 0.96% on VSS, on the top's
 own cells, within the aim of 1.3%. The slew ECO's router ended its rounds
 with 347 markers in its own report (328 in run top-30), which neither
-sign-off nor OpenROAD's own checker finds in the final database; the cause
-was not found (runs/top-32.rst).
+sign-off nor OpenROAD's own checker finds in the final database. They are
+the markers of its first call, which stops on a pin without access, carried
+through the second call's rounds (runs/top-33.rst).
 
 A second build of the same commit (run top-33, runs/top-33.rst) gave the
 same bank and top databases byte for byte at every stage, the final ones
