@@ -16,9 +16,13 @@ This trial ran the slew ECO with a hold margin of 15 ps on run top-33's
 routed database, which is byte-identical to top-32's, into a flow variant
 of its own (``eco15``). The flow now names the margin TOP_ECO_HOLD_MARGIN_PS
 and keeps it at 0, the value of release 1.1. The trial was built from commit
-18cd173 with the margin written as 15 in the script, the same command that
-``make top-eco TOP_ECO=eco15 TOP_ECO_HOLD_MARGIN_PS=15`` gives now. The
-ECO's lines::
+18cd173 with the margin written as 15 in the script. ``make top-eco
+TOP_ECO=eco15s TOP_ECO_HOLD_MARGIN_PS=15`` from commit 1586a4f, on top-32's
+routed database, gave the same final database, DEF, Verilog and SDC, byte
+for byte, and the same SPEF and GDS but for their dates
+(scripts/compare_builds.py on folders that name the variant ``eco``, PASS
+on all 20 results), so the trial is
+rebuilt from the committed setting and repeats. The ECO's lines::
 
     [INFO RSZ-0046] Found 57 endpoints with hold violations.
     [INFO RSZ-0032] Inserted 57 hold buffers.
@@ -27,9 +31,15 @@ ECO's lines::
     repair_vt: after setup -37.6 ps (SS), hold 14.8 ps (FF), 38.0 ps (SS), 0 slew violators
     repair_vt: 303 cells swapped to SLVT
 
-The flow's own timing reads its SDC without the sign-off's settings, so its
-figures differ from the sign-off's. The same DRT-1231 pin access stop as in
+The flow's own timing figures differ from the sign-off's, as in every run
+of the ECO. The same DRT-1231 pin access stop as in
 runs top-29 to top-33 was met and routed again.
+
+The setting at 0 leaves release 1.1's layout as it was: ``make top-eco``
+from commit 1586a4f, on top-32's routed database in a variant folder of its
+own, gave the same final database, DEF, Verilog and SDC, byte for byte, and
+the same SPEF and GDS but for their dates (scripts/compare_builds.py, PASS
+on all 20 results).
 
 Checks run
 ----------
@@ -80,7 +90,6 @@ What was not run
 
 - DRC, IR and the rest of the sign-off, the release run and the other own
   checks, on this database.
-- A second build of the trial ECO, so its repeat is not shown.
 - The ECO router's report grew to 510 markers, which are those of its first
   call, stopped by DRT-1231 at that count (runs/top-33.rst). The sign-off's
   routing check and LVS pass, as for run top-32.
