@@ -56,9 +56,9 @@ bank. Routing takes about 10 ps of it, and the slew ECO repairs hold to 0 ps
 top's own paths and +5.9 ps flat, out of bank 7. A trial of the ECO at
 15 ps on the same routed database (run top-34, not a release) added 57 hold
 buffers and read +11.1 ps and +23.6 ps, with setup unchanged. Its DRC, IR
-and release run were not run. The flow now names that margin and keeps it at 0. Its ECO
-rebuilt release 1.1's final database byte for byte at 0, and the trial's at
-15 ps (runs/top-34.rst).
+and release run were not run. The flow now names that margin and keeps it
+at 0. Its ECO rebuilt release 1.1's final database byte for byte at 0, and
+the trial's at 15 ps (runs/top-34.rst).
 
 Release 1.0 is commit 3729101 (layouts of runs bank-29 and top-20) and
 stays buildable from that commit. The layout of run top-30 (commit 80e1537)
