@@ -62,8 +62,8 @@ handoff:
 	$(MAKE) timing-excerpts-bank timing-excerpts-top RUN=$(RUN)
 	$(MAKE) views
 
-# The whole build and sign-off from an empty build folder, without the
-# hand-off. The bank's flow and the top's synthesis run side by side; the
+# The whole build and sign-off from an empty build folder, release 1.2's
+# ECO included, without the hand-off. The bank's flow and the top's synthesis run side by side; the
 # top's flow then starts from the bank's views and skew report while the
 # bank's sign-off and own checks run beside it (eight jobs and four threads).
 # The top's sign-off and own checks run side by side too (eleven jobs, and two
@@ -90,6 +90,7 @@ signoff:
 	tail -n 40 $(SIGNOFF_LOGS)/signoff_top.log; \
 	echo "signoff: top sign-off exit $$top ($(SIGNOFF_LOGS)/signoff_top.log), top own checks exit $$own"; \
 	test $$top = 0 -a $$own = 0
+	$(MAKE) signoff-eco
 
 # REPEAT
 # The results of this build against another build folder of the same commit
@@ -102,3 +103,4 @@ compare-builds:
 # Every result: the whole build and sign-off, then the hand-off on its layouts.
 all: signoff
 	$(MAKE) handoff
+	$(MAKE) handoff-eco

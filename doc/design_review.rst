@@ -272,3 +272,93 @@ Third review
      - The plan gives the measured 261.6 mW at TT, 374 mA and about 15 mA a
        bump.
      - the power check of the top's sign-off
+
+Review of the bank disable
+--------------------------
+
+Release 1.2 adds a bank disable mask to the configuration packet, built as
+an ECO on release 1.1's top. The change went to one more reviewer with only
+the requirements, the specification, the plan and the proposal: an eight-bit
+register beside the enable register in the fill port, and each bank's
+``cfg_enable`` pin driven by the enable register ANDed with its inverted bit,
+so that the bank and its layout stay as released. The reviewer worked the
+packet against fills and lookups in each cycle around the apply cycle,
+disable during a sweep, store hits on a disabled bank's pages,
+invalidate-all with the mask, all eight banks off, core resets and MBIST
+runs. Those cases work as specified. The faults found are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A core reset clears the mask, so a failed bank takes fills again until
+       the fill source sends the mask anew. A packet sent later for another
+       reason (an invalidate-all with ops[15:8] at 0) enables the bank too.
+     - serious
+     - The specification makes it the fill source's duty: every packet
+       writes every field, so each packet carries the mask, and the mask is
+       sent after every core reset before the first fill. A register that
+       survives the core reset would need a TAP register and another
+       crossing, which the change does not justify.
+     - bench test=config (reset with a bank disabled, then every bank
+       enabled) and test=reset
+   * - D2
+     - The eight new flops go into a routed database after the scan swap and
+       stitch, so they would sit on no chain and break full scan.
+     - serious
+     - The ECO places scan flops, gives them the scan enable and clock leaf
+       of the nearest top register, and stitches them as one run into the
+       chain hop that starts there.
+     - scripts/scan_shift.sh on the ECO's netlist
+   * - D3
+     - The release 1.1 text says that lines in a disabled way stay valid, but
+       not that lines of a disabled cache do, so no test can expect a hit
+       after the bank is enabled again.
+     - minor
+     - The specification says that lines in a disabled way or bank stay valid
+       and are still swept.
+     - bench test=config (lines served again after re-enable)
+   * - D4
+     - A fill to a disabled bank whose filter is full could be read as
+       allocating, evicting and flushing under the filter rules.
+     - minor
+     - The disable check comes first in the list of drop reasons, and the
+       specification says that such a fill allocates, evicts and flushes
+       nothing. The bank's own rule already gates the eviction with the
+       enable.
+     - bench test=config (full filter in a disabled bank)
+   * - D5
+     - A store presented in the grant cycle of a fill that a disabled bank
+       drops would hit by the release 1.1 text, but the line never reaches
+       the filter.
+     - minor
+     - Both sentences now hold only for a fill that is written.
+     - bench test=config
+   * - D6
+     - Release 1.1 ignored ops[15:8], so a source that drove them freely now
+       disables banks.
+     - minor
+     - The specification lists the bits that stay ignored (ops[3:2] and
+       ops[255:16]). Fill sources of release 1.1 must drive ops[15:8] to 0.
+     - bench test=config (random ignored bits)
+   * - D7
+     - A disable packet waiting in the fill buffer when an MBIST run starts
+       is dropped with the buffer, and the bank stays enabled.
+     - minor
+     - The specification says that a packet lost at the start of a run must
+       be sent again after it, as it already did for every packet.
+     - bench test=mbist and test=config
+   * - D8
+     - A fill to a disabled bank still needs a grant, so it holds the fill
+       buffer's head while lookups want that bank.
+     - minor
+     - None. Only fill bandwidth into a disabled bank is lost, and the fill
+       source is not expected to send such fills. The integration notes
+       state it.
+     - none needed

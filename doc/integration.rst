@@ -9,13 +9,11 @@ at FF as well. Signals stay on M7 and below inside the macro. Supply comes in
 from bumps onto the M9 mesh over the whole outline.
 
 These notes give what chip integration needs beyond the interface
-specification, which defines every port and its cycle behaviour. Both levels
-pass their whole sign-off (runs bank-31 and top-30, release 1.1), and the
-figures with the least margin are listed under Known limits. The design is
-signed off as a whole: ``make signoff`` from a clean clone passed at both
-levels with every own check (run top-30, which ran the target in two calls).
-Timing
-and IR figures that involve the SRAMs are estimates, because the SRAM views are
+specification, which defines every port and its cycle behaviour. Release
+1.1 is the layout of runs bank-32 and top-32: one ``make signoff`` from a
+clean clone built it and passed at both levels with every own check, and the
+figures with the least margin are listed under Known limits. Timing and IR
+figures that involve the SRAMs are estimates, because the SRAM views are
 abstract and typical only.
 
 Views
@@ -401,9 +399,11 @@ or rest on estimates.
        cells in the spine; estimates, because the SRAM views are abstract
      - top-32
    * - IR drop, levels added
-     - at most 1.762% VDD (bank 4) and 1.671% VSS (bank 0), with each bank's own drop added, against 2.4%, estimates on
-       the sign-off command's one-node model of each bank
-     - top-30 and bank-31
+     - at most 1.497% VDD and 1.232% VSS against 2.4%: the bank's own worst
+       drop added to the top's worst node, which is larger than every bank
+       supply node. Estimates on the sign-off command's one-node model of
+       each bank
+     - top-32 and bank-32
    * - setup at SS, top
      - +20.0 ps; flat timing +12.3 ps, from ``u_fill_port.head_bank[7]`` into
        bank 7's request register

@@ -144,7 +144,7 @@ A lookup hits when its bank holds, in some way of its set, an entry that
 * is in a way that the way-disable mask leaves enabled,
 * belongs to a page that is not pending in the bank's filter,
 
-and the cache is enabled. If several ways hit (a line can be filled twice), the
+and its bank is enabled (see Configuration packets). If several ways hit (a line can be filled twice), the
 lowest-numbered way is returned. A hit returns the line's operation count and
 operations. A miss returns ``decP_hit`` low.
 
@@ -167,7 +167,9 @@ address names.
 
 A port's head that is not granted waits, and so does the rest of its buffer.
 Two lookups to different banks are both granted in one cycle, so the cache
-returns eight operations a cycle.
+returns eight operations a cycle. A lookup or fill to a disabled bank is
+granted like any other request, and the bank answers the lookup with a miss
+and drops the fill.
 
 Fills
 -----
@@ -189,10 +191,13 @@ copies carry the same page index, so a sweep removes both.
 
 A fill is dropped, with no effect on the bank, when:
 
+* its bank is disabled, or every way is disabled. This is decided first, so
+  such a fill allocates no filter entry, evicts none and raises no flush;
 * a store or snoop to its line (same physical page and line in page) is
   presented in or after the cycle in which the fill was accepted and before
   the cycle in which the fill is granted. A store presented in the grant
-  cycle or later finds the line in the filter and hits;
+  cycle or later finds the line in the filter and hits, unless the fill is
+  dropped for another reason in this list;
 * its page is pending in the bank's filter;
 * its page needs a new filter entry and every entry is taken. The bank then
   starts a sweep of its oldest entry that is not already pending (oldest by
@@ -201,8 +206,7 @@ A fill is dropped, with no effect on the bank, when:
   and their hits have raised flushes already. An entry is already pending
   when it became pending before the edge of the fill's tag write. An entry
   that a store or snoop hit makes pending at that same edge is not, so the
-  eviction can choose it. It is then swept once and no other entry is freed;
-* the cache is disabled, or every way is disabled.
+  eviction can choose it. It is then swept once and no other entry is freed.
 
 The fill source must not deliver a line decoded before a store or snoop that
 has already been presented to the cache. A request may change or be withdrawn
@@ -223,12 +227,27 @@ bits        name             effect
 ops[0]      enable           1: the cache is enabled (reset value 1)
 ops[1]      invalidate_all   1: clear every valid bit and filter entry
 ops[7:4]    way_disable      a set bit disables its way (reset value 0)
+ops[15:8]   bank_disable     bit *k* set disables bank *k* (reset value 0);
+                             release 1.2
 ==========  ===============  ===============================================
 
-All other bits of the packet are ignored. A lookup accepted after the cycle in
-which a packet is applied sees the new enable and mask, and fills behind the
-packet use them. A lookup accepted earlier may see either. Lines in a disabled
-way stay valid and are still swept.
+Bits ops[3:2] and ops[255:16] are ignored. Every packet writes every field,
+so the fill source sends the bank disable mask that it wants kept in each
+packet, and sends it again after every core reset before the first fill,
+since reset enables every bank. Bank *k* is enabled when ``enable``
+is 1 and bit *k* of ``bank_disable`` is 0. A lookup accepted after the cycle
+in which a packet is applied sees the new enable, bank and way masks, and
+fills behind the packet use them. A lookup accepted earlier may see either.
+Lines in a disabled way or bank stay valid and are still swept.
+
+A disabled bank behaves as a disabled cache does, for that bank alone. A
+lookup to it misses and a fill to it is dropped with no effect on the bank.
+Its filter still compares every store and snoop, its hits still raise
+flushes and its sweeps go on, so the lines that it held when it was disabled
+stay coherent and are served again once it is enabled. The bank disable lets
+a core whose bank fails MBIST in production test run on the other banks.
+
+Release 1.1 ignores ``bank_disable``.
 
 An invalidate-all clears every valid bit, pending page and filter entry of all
 banks. Fills granted before the packet was applied are cleared with the rest;
@@ -348,7 +367,8 @@ A run is treated as a reset of the cache logic:
 * Each bank runs March C- on its four data SRAMs together, then on its four
   tag SRAMs together, and records a sticky fail bit.
 * The fill buffer is emptied at the start, configuration packets in it
-  included. The configuration registers keep their values.
+  included. The configuration registers keep their values. A packet that
+  was lost so must be sent again after the run.
 * When every bank is done, all valid bits, pseudo-LRU bits, page-index flops
   and filter entries are cleared, ``flush_valid`` with ``flush_snoop`` is high
   for one cycle, and the ready outputs rise in the cycle after it.
@@ -397,7 +417,7 @@ lookup and fill in one set                  the grant order decides: a lookup gr
 fill against store or snoop on one line     the fill is dropped if the store is presented in
                                             or after the fill's acceptance cycle and before
                                             its grant cycle; from the grant cycle on, the
-                                            store hits
+                                            store hits if the fill is written
 two fills of one line                       both are written, to two ways; lookups return the
                                             lower way and a sweep clears both
 sweep against lookup                        a lookup compared after the hit misses the page
@@ -420,6 +440,9 @@ flush against redirect, same cycle          the flush wins; the lookup presented
                                             redirect is dropped
 configuration packet in mid-traffic         applied at the buffer head; lookups accepted
                                             before it may see either setting
+lookup or fill to a disabled bank           granted; the lookup misses and the fill is
+                                            dropped. The bank's filter compares, hits,
+                                            flushes and sweeps as when it is enabled
 MBIST start against traffic                 ready falls, outstanding lookups get no response
 rst_n alone                                 see Reset; the TAP keeps its state
 trst_n alone                                the cache keeps running; no MBIST start
@@ -455,7 +478,7 @@ snoop_addr[37:0]            in   PA[43:6] of the snoop
 hit_store0, hit_store1      out  the store of two cycles earlier hit
 hit_snoop                   out  the snoop of two cycles earlier hit
 hit_evict                   out  a fill of two cycles earlier evicted an entry
-cfg_enable                  in   cache enabled
+cfg_enable                  in   bank enabled
 cfg_way_disable[3:0]        in   way-disable mask
 cfg_invalidate              in   invalidate-all, one cycle
 mbist_start                 in   start a run, one cycle

@@ -628,3 +628,53 @@ bank   20,225 synthesized, 22,283      3,435.2 um2 routed, 52.4% of     117.456 
 top    10,831 synthesized (top-01),    2,158.7 um2 placed               509.760 x 223.904 um
        16,146 placed (top-12)
 =====  ==============================  ===============================  ===================
+
+Release 1.2: bank disable
+-------------------------
+
+Release 1.2 adds the bank disable mask of the configuration packet
+(interface specification, Configuration packets), so that a core whose bank
+fails MBIST in production test can run on the other seven. Release 1.1 is
+signed off and its build repeats, so the change is made the way a frozen
+block takes one: as an ECO on release 1.1's final top database. The RTL,
+bench, model and flow scripts of release 1.1 stay as they are and keep
+building its layout. The change is held in patches (eco/rtl.patch and
+eco/bench.patch) that ``make eco-source`` applies to a copy in
+build/eco/source, whose model then writes the copy's test cases.
+
+The bank is not touched. Its ``cfg_enable`` pin already turns a bank off as
+the specification requires of a disabled bank, so the change stays in the
+top: eight register bits ``cfg_bank_disable`` beside the enable register in
+the fill port, loaded from ops[15:8] on the same apply term and reset to 0,
+and one AND gate for each bank between the enable register's net and the
+bank's pin. The new path ends at the bank's pin register, as the enable
+register's net did, so a packet takes effect in the same cycle as before.
+
+The ECO stage (flow/uoc_top/eco_bank_disable.tcl, ``make
+top-bank-disable``) works on a copy of release 1.1's final results (flow
+variant bank_disable):
+
+* Each new register bit gets the structure of way disable bit 0, found in
+  the database by query: an OA211 of its own value, the apply term, a NAND
+  of the packet bit and the apply term, and the synchronous reset. The apply
+  and reset nets are reused. The cells are placed beside the packet's
+  register bits, and each AND gate beside its bank's pin.
+* Every start cell is locked while the legalizer places the new ones, so no
+  start cell moves.
+* Each new flop takes the clock leaf and scan enable of the nearest top
+  register, and the eight flops join the chain hop that starts at the
+  nearest register as one run.
+* Slew is repaired on the changed nets, and hold on the new endpoints
+  alone, one buffer at a time, to TOP_FUNC_ECO_HOLD_MARGIN_PS.
+* Only nets whose pins changed lose their wires, and the router runs once.
+  Pins that an earlier run found without an access point (DRT-1231) can be
+  listed in TOP_FUNC_ECO_OPEN_PINS, so that the nets around them are
+  opened before that call and the router's report holds only its own
+  markers.
+* Release 1.1's repair after routing then runs as it stands: extraction,
+  the slew ECO, extraction again, the Vt swap, the final report and the GDS.
+
+The ECO's hold margin is 15 ps on its new endpoints before routing, the
+flow's own margin before routing. Routing took about 10 ps of that margin on
+release 1.1's paths, so the new endpoints should end near +5 ps at FF, and
+the slew ECO's repair to 0 ps catches any that do not.

@@ -3,7 +3,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-work=build/four_state
+work=${FOUR_STATE_WORK:-build/four_state}
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -13,7 +13,7 @@ fail() {
 }
 
 # DESIGN FILES
-design=designs/uoc_top.json
+design=${FOUR_STATE_DESIGN:-designs/uoc_top.json}
 include_args=()
 define_args=()
 if [ -f "$design" ]; then

@@ -7,6 +7,7 @@ BANK_SOURCE=${POWER_BANK_RESULTS:-build/uoc_bank/results/asap7/uoc_bank/base}
 TOP_SOURCE=${POWER_TOP_RESULTS:-}
 HIGH_TEST=${POWER_HIGH_TEST:-virus}
 LOW_TEST=${POWER_LOW_TEST:-fetch}
+DESIGN=${POWER_DESIGN:-designs/uoc_top.json}
 LIMIT=1.5
 MIN_ANNOTATED_PCT=95
 
@@ -49,7 +50,7 @@ case $LEVEL in
 esac
 
 mkdir -p "$WORK"
-for file in "${inputs[@]}" designs/uoc_top.json; do
+for file in "${inputs[@]}" "$DESIGN"; do
   [[ -f $file ]] || fail "$file is missing"
 done
 
@@ -79,17 +80,17 @@ if (( ! REUSE )); then
   [[ $LEVEL == cache ]] && netlists+=("$TOP_COPY/6_final.v")
   python3 scripts/power_ratio_cells.py "${netlists[@]}" "$FLOW_HOME/platforms/asap7/verilog/stdcell" \
     "$WORK/cells.sv" || fail "no cell models"
-  mapfile -t sources < <(LEVEL=$LEVEL python3 -c '
+  mapfile -t sources < <(LEVEL=$LEVEL DESIGN=$DESIGN python3 -c '
 import json
 import os
-design = json.load(open("designs/uoc_top.json"))
+design = json.load(open(os.environ["DESIGN"]))
 if os.environ["LEVEL"] == "bank":
     for name in design["files"]:
         if not name.startswith("rtl/uoc_bank"):
             print(name)
 for name in design["bench"]["files"]:
     print(name)
-') || fail "designs/uoc_top.json can't be read"
+') || fail "$DESIGN can't be read"
 
   rm -rf "$WORK/obj"
   verilator --cc --exe --build -j 4 --timing --timescale 1ns/1ps --trace-vcd --trace-underscore \
