@@ -9,9 +9,12 @@ include $(wildcard mk/*.mk)
 .PHONY: ci bench mutants early checks own-checks-bank own-checks-top signoff-bank signoff-top handoff signoff all compare-builds
 
 # FUNCTION
+# Release 1.2's bench runs on the patched copy.
 bench:
 	signoff run signoff/uoc_top.toml --only lock,design,bench --out build/signoff/uoc_top.bench -j $(SIGNOFF_CORES)
 	signoff run signoff/uoc_bank.toml --only lock,design,bench --out build/signoff/uoc_bank.bench -j $(SIGNOFF_CORES)
+	$(MAKE) eco-source
+	signoff run signoff/uoc_top_eco.toml --only lock,design,bench --out build/signoff/uoc_top_eco.bench -j $(SIGNOFF_CORES)
 
 mutants:
 	signoff run signoff/uoc_top.toml --only coverage,mutants --out build/signoff/uoc_top.mutants -j $(SIGNOFF_CORES)

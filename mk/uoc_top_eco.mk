@@ -46,7 +46,15 @@ TOP_FUNC_ECO_CORES = 8
 
 .PHONY: top-bank-disable
 
+# The stage starts only from release 1.1's final database, as runs top-32
+# and top-33 built it.
+RELEASE_1_1_TOP_SHA1 = 29e1f7f89bc582f12ea2d62edcaac3d670801feb
 top-bank-disable: top-bank-views | $(TOP_ECO_RESULTS)/6_final.odb
+	@digest=$$(sha1sum < $(TOP_ECO_RESULTS)/6_final.odb | cut -d' ' -f1); \
+	if [ "$$digest" != "$(RELEASE_1_1_TOP_SHA1)" ]; then \
+	  echo "top-bank-disable: $(TOP_ECO_RESULTS)/6_final.odb has sha1 $$digest, not release 1.1's $(RELEASE_1_1_TOP_SHA1)"; exit 1; \
+	fi; \
+	echo "top-bank-disable: start database $(TOP_ECO_RESULTS)/6_final.odb, sha1 $$digest (release 1.1)"
 	for folder in results logs reports objects; do \
 	  rm -rf $(TOP_WORK)/$$folder/asap7/uoc_top/$(TOP_FUNC_ECO); \
 	  cp -r $(TOP_WORK)/$$folder/asap7/uoc_top/$(TOP_ECO) $(TOP_WORK)/$$folder/asap7/uoc_top/$(TOP_FUNC_ECO); \
