@@ -98,10 +98,11 @@ signoff:
 # REPEAT
 # The results of this build against another build folder of the same commit
 # (OTHER=path), each level's databases byte for byte, and its SPEF and GDS
-# without the dates that their writers put in.
+# without the dates that their writers put in. COMPARE_ECO=1 adds release
+# 1.2's ECO results.
 compare-builds:
 	@test -n "$(OTHER)" || { echo "compare-builds: set OTHER to the other build folder"; exit 1; }
-	python3 scripts/compare_builds.py build $(OTHER)
+	python3 scripts/compare_builds.py build $(OTHER) $(if $(COMPARE_ECO),--eco)
 
 # Every result: the whole build and sign-off, then the hand-off on its layouts.
 all: signoff

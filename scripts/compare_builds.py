@@ -33,6 +33,18 @@ FILES = [
     (TOP_ECO, "6_final.gds"),
 ]
 
+# Release 1.2's ECO stage, with --eco
+TOP_BANK_DISABLE = "uoc_top/results/asap7/uoc_top/bank_disable"
+ECO_FILES = [
+    (TOP_BANK_DISABLE, "6_1_fill.odb"),
+    (TOP_BANK_DISABLE, "6_final.odb"),
+    (TOP_BANK_DISABLE, "6_final.def"),
+    (TOP_BANK_DISABLE, "6_final.v"),
+    (TOP_BANK_DISABLE, "6_final.sdc"),
+    (TOP_BANK_DISABLE, "6_final.spef"),
+    (TOP_BANK_DISABLE, "6_final.gds"),
+]
+
 # GDS records whose payload is a date
 GDS_BGNLIB = 0x01
 GDS_BGNSTR = 0x05
@@ -78,10 +90,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("first", type=Path)
     parser.add_argument("second", type=Path)
+    parser.add_argument("--eco", action="store_true", help="also compare release 1.2's ECO results")
     args = parser.parse_args()
 
+    files = FILES + ECO_FILES if args.eco else FILES
     differ = 0
-    for folder, name in FILES:
+    for folder, name in files:
         first = args.first / folder / name
         second = args.second / folder / name
         missing = [str(path) for path in (first, second) if not path.is_file()]
@@ -103,9 +117,9 @@ def main():
             differ += 1
 
     if differ:
-        print(f"compare_builds: FAIL, {differ} of {len(FILES)} results differ or are missing")
+        print(f"compare_builds: FAIL, {differ} of {len(files)} results differ or are missing")
         return 1
-    print(f"compare_builds: PASS, all {len(FILES)} results are the same")
+    print(f"compare_builds: PASS, all {len(files)} results are the same")
     return 0
 
 

@@ -93,6 +93,13 @@ proc eco_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Fillers make room for the new cells and come back at the end. The global
+# router follows every change from here on, so that each new or changed net
+# gets a route guide.
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+
 # TEMPLATE
 # Way disable bit 0 has exactly the structure that each bank disable bit
 # needs: an OA211 whose inputs are the register's own value, the packet's
@@ -131,6 +138,18 @@ set flop_master [[$template getMaster] getName]
 set mux_master [[$mux getMaster] getName]
 set new_flops {}
 set new_cells {}
+
+# The apply term's NOR2 already drives the existing configuration bits, so
+# the new bits take it through a buffer of their own (26 loads on the NOR2
+# left 50 slew misses in run top-35's first trial).
+lassign [eco_center $mux] mux_x mux_y
+set apply_buffer [eco_cell BUFx4_ASAP7_75t_L eco_bank_disable_apply $mux_x $mux_y]
+set new_apply_net [odb::dbNet_create $block eco_bank_disable_apply_out]
+eco_connect $apply_buffer A $apply_net
+eco_connect $apply_buffer Y $new_apply_net
+lappend new_cells $apply_buffer
+
+set repeater_pitch [expr {$::env(TOP_FUNC_ECO_REPEATER_UM) * $dbu}]
 for {set bank 0} {$bank < 8} {incr bank} {
   set data_register [eco_register "u_fill_port.head_ops\[[expr {8 + $bank}]\]"]
   lassign [eco_center $data_register] data_x data_y
@@ -147,16 +166,16 @@ for {set bank 0} {$bank < 8} {incr bank} {
 
   set flop_qn [odb::dbNet_create $block eco_bank_disable_qn_$bank]
   set flop_q [odb::dbNet_create $block eco_bank_disable_q_$bank]
-  set load_y [odb::dbNet_create $block eco_bank_disable_load_$bank]
-  set next_y [odb::dbNet_create $block eco_bank_disable_next_$bank]
+  set load_y [odb::dbNet_create $block eco_bank_disable_load_out_$bank]
+  set next_y [odb::dbNet_create $block eco_bank_disable_next_out_$bank]
   eco_connect $flop QN $flop_qn
   eco_connect $value A $flop_qn
   eco_connect $value Y $flop_q
   eco_connect $load A [eco_net $data_register QN]
-  eco_connect $load B $apply_net
+  eco_connect $load B $new_apply_net
   eco_connect $load Y $load_y
   eco_connect $next A1 $flop_q
-  eco_connect $next A2 $apply_net
+  eco_connect $next A2 $new_apply_net
   eco_connect $next B $load_y
   eco_connect $next C $reset_net
   eco_connect $next Y $next_y
@@ -169,17 +188,38 @@ for {set bank 0} {$bank < 8} {incr bank} {
   set pin_box [$pin getBBox]
   set gate [eco_cell AND2x2_ASAP7_75t_L eco_bank_enable_$bank [$pin_box xMin] [$pin_box yMin]]
   lappend new_cells $gate
-  set gate_y [odb::dbNet_create $block eco_bank_enable_$bank]
+  set gate_y [odb::dbNet_create $block eco_bank_enable_out_$bank]
   $pin disconnect
   eco_connect $gate A $enable_net
-  eco_connect $gate B $flop_qn
   eco_connect $gate Y $gate_y
   $pin connect $gate_y
+
+  # Repeaters from the register to the gate, the first beside the register
+  # and then one every TOP_FUNC_ECO_REPEATER_UM along the line to the pin.
+  # An SDFHx1 driving the whole wire reached 1.96 ns of slew at bank 7.
+  set pin_x [$pin_box xMin]
+  set pin_y [$pin_box yMin]
+  set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+  set repeaters [expr {max(1, int(ceil(double($distance) / $repeater_pitch)))}]
+  set wire $flop_qn
+  for {set index 0} {$index < $repeaters} {incr index} {
+    set fraction [expr {double($index) / $repeaters}]
+    set repeater_x [expr {round($x + $fraction * ($pin_x - $x))}]
+    set repeater_y [expr {round($y + $fraction * ($pin_y - $y))}]
+    set repeater [eco_cell BUFx4_ASAP7_75t_L eco_bank_disable_repeater_${bank}_$index $repeater_x $repeater_y]
+    lappend new_cells $repeater
+    set segment [odb::dbNet_create $block eco_bank_disable_wire_${bank}_$index]
+    eco_connect $repeater A $wire
+    eco_connect $repeater Y $segment
+    set wire $segment
+  }
+  eco_connect $gate B $wire
+  puts "eco_bank_disable: bank $bank, [format %.1f [expr {double($distance) / $dbu}]] um to the pin, $repeaters repeaters"
 }
 
 # LEGALIZATION
-# Fillers make room for the new cells and come back at the end. Every start
-# cell is locked while the legalizer runs and gets its status back afterwards.
+# Every start cell is locked while the legalizer runs and gets its status back
+# afterwards.
 proc eco_legalize {} {
   set held [dict create]
   foreach inst [$::block getInsts] {
@@ -193,9 +233,6 @@ proc eco_legalize {} {
     [$::block findInst $name] setPlacementStatus $status
   }
 }
-remove_fillers
-set_dont_use $::env(DONT_USE_CELLS)
-global_route -start_incremental
 eco_legalize
 
 # CLOCK, SCAN ENABLE AND CHAIN
@@ -393,7 +430,14 @@ if {$failed} {
   error $message
 }
 if {![design_is_routed]} {
-  error "eco_bank_disable: the design has unrouted nets"
+  set open_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend open_nets [$net getName]
+    }
+  }
+  orfs_write_db $::env(RESULTS_DIR)/7_1_bank_disable_open.odb
+  error "eco_bank_disable: [llength $open_nets] nets unrouted: [lrange $open_nets 0 19]"
 }
 
 # FILL AND SUPPLY
