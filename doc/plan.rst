@@ -656,9 +656,13 @@ variant bank_disable):
 
 * Each new register bit gets the structure of way disable bit 0, found in
   the database by query: an OA211 of its own value, the apply term, a NAND
-  of the packet bit and the apply term, and the synchronous reset. The apply
-  and reset nets are reused. The cells are placed beside the packet's
-  register bits, and each AND gate beside its bank's pin.
+  of the packet bit and the apply term, and the synchronous reset. The reset
+  net is reused, and the apply term reaches the new bits through a buffer of
+  their own. The cells are placed beside the packet's register bits, and
+  each AND gate beside its bank's pin.
+* Each register drives its bank's gate through BUFx4 repeaters, one beside
+  the register and then one every TOP_FUNC_ECO_REPEATER_UM (60 um) along
+  the line to the pin, since the wire runs up to 520 um along the spine.
 * Every start cell is locked while the legalizer places the new ones, so no
   start cell moves.
 * Each new flop takes the clock leaf and scan enable of the nearest top
@@ -678,3 +682,38 @@ The ECO's hold margin is 15 ps on its new endpoints before routing, the
 flow's own margin before routing. Routing took about 10 ps of that margin on
 release 1.1's paths, so the new endpoints should end near +5 ps at FF, and
 the slew ECO's repair to 0 ps catches any that do not.
+
+The ECO's own targets are goals of its sign-off configuration
+(signoff/uoc_top_eco.toml), beside the specification's limits:
+
+==================  ==========  ==================================================
+figure              bound       derivation
+==================  ==========  ==================================================
+cells added         95          8 registers, 24 cells of load logic, 8 AND gates,
+                                1 apply buffer, 45 repeaters (one for each 60 um
+                                started from each register to its pin: 3, 5, 7, 9,
+                                2, 4, 6 and 9), and at most 9 hold buffers, one for
+                                each new scan input and one for the chain's sink
+cells moved         0           every start cell is locked while the new ones are
+                                placed
+nets routed again   260         95 new nets, and at most 34 existing nets that gain
+                                a pin (the apply term, the reset, 8 packet bits, 8
+                                bank enable nets, 8 clock leaves, 8 scan enable
+                                nets and the chain's source), doubled, because the
+                                detailed router also moves about one neighbour of
+                                each new wire
+setup at SS         +15.0 ps    release 1.1's +20.0 ps less 5 ps
+hold at FF          0 ps        release 1.1's +4.1 ps less 5 ps, but never negative
+IR drop, worse      1.157%      release 1.1's 1.137% on VDD plus 0.02 points; VSS
+rail                            (0.961%) is held to 0.981% in the run record, since
+                                the command gives the worse rail as its figure
+==================  ==========  ==================================================
+
+``make signoff`` runs release 1.1's build and sign-off and then the ECO
+(``make signoff-eco``): the patched copy and its synthesis (about 7 min),
+the stage (46 min in run top-35, 26 of them the one detailed route), and the
+ECO's sign-off beside its own checks (41 min, most of it DRC). Added to
+release 1.1's 5 h 8 min that is about 6 h 45 min, over the six-hour aim by
+the ECO's route and DRC. Run top-35 ran the ECO's targets in the build
+folder of release 1.1's run top-32 rather than in one call from a clean
+checkout.

@@ -38,3 +38,23 @@ uoc_top,setup_slack_ns,0.014928
 uoc_top,synth_cells,10846
 uoc_top,timed_endpoints,25063
 uoc_top,wire_length_um,946367
+uoc_top_eco,bench_cycles,2543
+uoc_top_eco,bench_fetch_latency_cycles,6
+uoc_top_eco,bench_fill_rate_per_cycle,1
+uoc_top_eco,bench_flush_latency_cycles,5
+uoc_top_eco,bench_ops_per_cycle,8
+uoc_top_eco,bench_window_end_ns,2762.28
+uoc_top_eco,bench_window_start_ns,105.878
+uoc_top_eco,cell_area_um2,3724.78
+uoc_top_eco,core_area_um2,113728
+uoc_top_eco,die_area_um2,114137
+uoc_top_eco,excepted_endpoints,206
+uoc_top_eco,exceptions,15
+uoc_top_eco,hold_slack_ns,0.00329
+uoc_top_eco,max_delays_ns,5.111
+uoc_top_eco,period_ns,1.111
+uoc_top_eco,power_mw,271.845
+uoc_top_eco,setup_slack_ns,0.019469
+uoc_top_eco,synth_cells,11065
+uoc_top_eco,timed_endpoints,25111
+uoc_top_eco,wire_length_um,949293

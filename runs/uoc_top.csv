@@ -33,3 +33,4 @@ top-31,2026-12-23,IR analysis,,,,,,,,"top-30 layout analysed again by sign-off's
 top-32,2026-12-23,sign-off,0.0200,0,0.0041,0,0,3714.3,23977,"release 1.1: one make signoff of commit 18cd173 from a clean clone, 5 h 8 min beside a second build; bank abstract's supply straps split at the bank's M5 crossings; SIGNOFF PASS both levels and all own checks; IR 1.137% VDD / 0.961% VSS on top cells (aim 1.3% met), bank nodes at most 0.372% / 0.338%, strips 0.47% / 0.50%; flat setup +12.3 ps, hold +5.9 ps FF, skew across levels 39.7/48.1 ps; SLVT 2.06%; global routing stage at one thread 1 h 42 min; release runs pass"
 top-33,2026-12-23,final,,,,0,0,3714.3,23977,"second build of commit 18cd173: finished from its saved global routing database by make top-eco (67 min); every result the same as top-32's by scripts/compare_builds.py (final 6_final.odb 29e1f7f8 byte for byte, SPEF and GDS but for their dates); slew ECO router again 347 end-of-round markers"
 top-34,2026-12-23,partial sign-off,0.0202,0,0.0111,0,,3720.1,24034,"trial: slew ECO with a 15 ps hold margin on top-33's routed database (57 hold buffers); sign-off placement, routing, LVS, parasitics, corners, slack, clocks and electrical pass; hold at FF +11.1 ps (was +4.1), flat hold out of the banks +23.6 ps (was +5.9), flat worst hold +6.5 ps inside the banks; ECO router's report 510 markers; DRC, IR and release run not run; not adopted in release 1.1"
+top-35,2026-12-23,sign-off,0.0195,0,0.0033,0,0,3724.8,24067,"release 1.2: bank disable as an ECO on top-32's final database (make top-bank-disable, 46 min); 90 cells added (45 repeaters, 4 hold buffers), none moved, 197 nets routed again, router report 0 markers, release 1.1's slew ECO and Vt swap found nothing; SIGNOFF PASS uoc_top_eco (frozen, equiv, goals); own checks pass; flat setup +12.3, hold +6.0 ps FF; IR 1.138% VDD / 0.964% VSS; stage repeated byte for byte in top-33's folder; earlier trials failed on slew (SDFHx1 driving 480 um), a cell and net of one name, and nets without route guides"

@@ -96,8 +96,9 @@ def main():
 
     bank_report, bank_items, bank_power = read_result(arguments.bank)
     top_report, top_items, top_power = read_result(arguments.top)
-    if top_report.get("name") != "uoc_top" or bank_report.get("name") != "uoc_bank":
-        fail(f"the results are of {bank_report.get('name')} and {top_report.get('name')}, not uoc_bank and uoc_top")
+    # Release 1.2's configuration signs off the same top level under another name.
+    if top_report.get("top") != "uoc_top" or bank_report.get("name") != "uoc_bank":
+        fail(f"the results are of {bank_report.get('name')} and {top_report.get('top')}, not uoc_bank and uoc_top")
 
     print(f"ir_combined: run {arguments.run}")
     print(f"ir_combined: bank at {bank_power or 'an unstated power'}")

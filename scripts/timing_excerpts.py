@@ -77,8 +77,9 @@ def signoff_excerpt(level, folder, run, mode, generator):
         report = json.loads(read_text(report_file))
     except ValueError as error:
         fail(f"{report_file} can't be read ({error})")
-    if report.get("name") != level:
-        fail(f"{report_file} is a report of {report.get('name')}, not {level}")
+    # Release 1.2's configuration signs off the same top level under another name.
+    if report.get("top") != level:
+        fail(f"{report_file} is a report of {report.get('top')}, not {level}")
     checks = report.get("checks", {})
     for name in ("slack", "clocks"):
         if name not in checks or checks[name].get("status") in (None, "n/a"):
