@@ -315,7 +315,8 @@ runs. Those cases work as specified. The faults found are below.
      - The ECO places scan flops, gives them the scan enable and clock leaf
        of the nearest top register, and stitches them as one run into the
        chain hop that starts there.
-     - scripts/scan_shift.sh on the ECO's netlist
+     - scripts/scan_shift.sh on the ECO's netlist (chain 3, 1,806 flops, run
+       top-35)
    * - D3
      - The release 1.1 text says that lines in a disabled way stay valid, but
        not that lines of a disabled cache do, so no test can expect a hit
@@ -353,7 +354,9 @@ runs. Those cases work as specified. The faults found are below.
      - minor
      - The specification says that a packet lost at the start of a run must
        be sent again after it, as it already did for every packet.
-     - bench test=mbist and test=config
+     - not tested: the run's start cycle follows the test clock, so no
+       stimulus can place a packet in the buffer then; test=mbist shows the
+       mask kept through a run (runs/top-35.rst)
    * - D8
      - A fill to a disabled bank still needs a grant, so it holds the fill
        buffer's head while lookups want that bank.

@@ -10,7 +10,10 @@ from bumps onto the M9 mesh over the whole outline.
 
 These notes give what chip integration needs beyond the interface
 specification, which defines every port and its cycle behaviour. Release
-1.1 is the layout of runs bank-32 and top-32: one ``make signoff`` from a
+1.2 is release 1.1's layout with the bank disable mask added as an ECO on
+the top (run top-35); its pins, outline and placement are release 1.1's,
+and ``make handoff-eco`` writes its views to build/views/bank_disable.
+Release 1.1 is the layout of runs bank-32 and top-32: one ``make signoff`` from a
 clean clone built it and passed at both levels with every own check, and the
 figures with the least margin are listed under Known limits. Timing and IR
 figures that involve the SRAMs are estimates, because the SRAM views are
@@ -380,6 +383,17 @@ An MBIST run goes as follows:
 4. Load MBIST_STATUS and read it until done is 1. A fail bit set then marks
    its bank faulty. Done reaches the register through a two-flop synchronizer
    on ``tck``.
+
+Bank disable
+------------
+
+From release 1.2 the configuration packet carries a bank disable mask in
+ops[15:8], and release 1.1's fill sources must drive those bits to 0. A
+core reset enables every bank again, so the fill source sends the mask
+after each reset before its first fill, and in every later packet. A fill
+to a disabled bank still takes a bank grant and is then dropped, so it
+holds the fill buffer's head while lookups want that bank. Only fill
+bandwidth is lost, and the fill source need not send such fills.
 
 Known limits
 ------------
