@@ -126,6 +126,19 @@ a rerouted neighbour) was not traced. The DRC markers are of the stock
 classes on a draw of 235 of the die's 1,173 windows, as in run top-32, and
 are not compared rule by rule.
 
+``signoff run signoff/uoc_top_eco.toml --release`` then ran into a folder
+of its own, beside the repeat and CI (38 min)::
+
+    PASS  drc          3 of 3 items passed, 2247 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS uoc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The hand-off targets of ``make handoff-eco`` ran one by one in this build:
+IR maps (doc/images/uoc_top_bank_disable_ir_vdd.png and _vss.png), the IR
+sum with bank-32 (``make ir-combined``, PASS, 1.497% VDD and 1.235% VSS),
+timing excerpts in runs/reports/bank_disable, and the views in
+build/views/bank_disable.
+
 Repeat
 ------
 

@@ -35,8 +35,11 @@ starts. It gave SIGNOFF PASS for `uoc_top_eco`
 (30 passed, goals and frozen included), every own check passed on the ECO's
 top, and the stage applied a second time, in the build of run top-33, gave
 the same final database byte for byte (sha1 d02c7463). Release 1.2 is
-signed off on this layout. `signoff run --release` on its configuration
-had not ended when this was written.
+signed off on this layout, and `signoff run signoff/uoc_top_eco.toml
+--release` gave SIGNOFF PASS on it too (31 passed, record included,
+38 min). `make handoff-eco` wrote its IR maps (doc/images), their sum with
+the bank's, timing excerpts (runs/reports/bank_disable) and views; they
+ran as its separate targets in this build, not as one call.
 
 | target | bound | measured | run |
 |---|---|---|---|
