@@ -107,7 +107,9 @@ port                  dir  description
 decP_valid            out  response to the oldest outstanding lookup of fetchP
 decP_hit              out  the line was found
 decP_count[2:0]       out  operations in the line (1 to 4) on a hit, else 0
-decP_ops[255:0]       out  operation *k* in bits [64k+63:64k] on a hit, else 0
+decP_ops[255:0]       out  operation *k* in bits [64k+63:64k] on a hit, else 0;
+                           on a hit, a slot at or above the count holds what
+                           the fill carried in it
 ====================  ===  ===============================================
 
 When ``decP_valid`` is low, ``decP_hit``, ``decP_count`` and ``decP_ops`` are
@@ -183,6 +185,9 @@ earliest in cycle *a*\ +1. A granted fill writes the bank in one request:
   victim way of the set, which becomes valid. The victim is the lowest-numbered
   enabled way that is invalid. If every enabled way is valid, it is the tree
   pseudo-LRU way when that way is enabled, else the lowest-numbered enabled way.
+  When a lookup hit and a fill update the pseudo-LRU bits of one set at one
+  edge, the victim comes from the bits before that edge, and the fill's
+  update stands on the bits that both write.
 * The operations are written one cycle later.
 
 The set is not read first, so a second fill of a line that the set already
@@ -207,6 +212,10 @@ A fill is dropped, with no effect on the bank, when:
   when it became pending before the edge of the fill's tag write. An entry
   that a store or snoop hit makes pending at that same edge is not, so the
   eviction can choose it. It is then swept once and no other entry is freed.
+
+A fill that a store or snoop presented in cycle *s* drops leaves the buffer
+at edge *s*\ +1, unless it is granted in cycle *s*\ +1, when the bank drops
+it. If it was the head, the fill behind it competes from cycle *s*\ +3.
 
 The fill source must not deliver a line decoded before a store or snoop that
 has already been presented to the cache. A request may change or be withdrawn
@@ -273,6 +282,11 @@ cycle, and clears the valid bit of each way whose page is pending. An entry
 that becomes pending joins the walk at the walk's next set, and leaves after
 the walk has visited all 32 sets. The entry is then freed. A page is therefore
 swept in 32 cycles, and lookups and fills go on during a sweep.
+
+The walk pointer holds while no entry is pending, and a core reset sets it to
+set 0. An invalidate-all ends every walk at its clear edge, after that edge's
+step. A walk under way when an MBIST run starts goes on during the run, and
+the run leaves the pointer where the walk ended.
 
 Flush and redirect
 ------------------
@@ -343,10 +357,12 @@ Reset
 
 ``trst_n`` resets the test access port alone: its state goes to
 Test-Logic-Reset, the instruction to IDCODE and the MBIST run bit to 0. The
-cache keeps running, and an MBIST run in progress completes. ``trst_n`` is
-asserted asynchronously and released through a two-flop synchronizer on
-``tck``, so the port stays in Test-Logic-Reset at the first two rising edges
-of ``tck`` after ``trst_n`` rises and follows ``tms`` from the third.
+cache keeps running, and an MBIST run in progress completes.
+Test-Logic-Reset reached through ``tms`` sets the instruction to IDCODE and
+keeps the MBIST run bit. ``trst_n`` is asserted asynchronously and released
+through a two-flop synchronizer on ``tck``, so the port stays in
+Test-Logic-Reset at the first two rising edges of ``tck`` after ``trst_n``
+rises and follows ``tms`` from the third.
 
 ``test_mode`` high passes ``rst_n`` around the synchronizer, for scan test.
 
@@ -357,7 +373,9 @@ The MBIST run bit is a level in a data register of the test access port. It
 crosses to ``clk`` through a two-flop synchronizer. The clk side starts a run
 when the synchronized level rises, and only if it has seen the level low since
 the end of the last core reset. A core reset therefore never starts a run,
-even with the run bit held at 1, and neither does a TAP reset.
+even with the run bit held at 1, and neither does a TAP reset. A rise during
+a run starts the run again, and only the last start has an end flush, 1,608
+cycles after it.
 
 A run is treated as a reset of the cache logic:
 
@@ -413,7 +431,8 @@ case                                        outcome
 ==========================================  ================================================
 lookup and fill in one set                  the grant order decides: a lookup granted after
                                             the fill sees it; one granted in an earlier cycle
-                                            does not. Accepted in one cycle, the order is free.
+                                            does not. Accepted in one cycle, the
+                                            arbitration rules give the order.
 fill against store or snoop on one line     the fill is dropped if the store is presented in
                                             or after the fill's acceptance cycle and before
                                             its grant cycle; from the grant cycle on, the
