@@ -16,8 +16,10 @@ bench:
 	$(MAKE) eco-source
 	signoff run signoff/uoc_top_eco.toml --only lock,design,bench --out build/signoff/uoc_top_eco.bench -j $(SIGNOFF_CORES)
 
-mutants:
+# Coverage and mutants of release 1.1 and of release 1.2's patched copy.
+mutants: | $(ECO_SOURCE)/rtl/uoc_top.sv
 	signoff run signoff/uoc_top.toml --only coverage,mutants --out build/signoff/uoc_top.mutants -j $(SIGNOFF_CORES)
+	signoff run signoff/uoc_top_eco.toml --only coverage,mutants --out build/signoff/uoc_top_eco.mutants -j $(SIGNOFF_CORES)
 
 # EARLY CONSTRAINT CHECKS
 early: bank-place top-synth bank-sram-power

@@ -166,7 +166,7 @@ runs/reports.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench on both levels and on release 1.2's patched copy, coverage and mutants, the bank flow to global placement, early constraint checks of both levels, four-state reset simulation and the floorplan check |
+| `make ci` | the test command: bench on both levels and on release 1.2's patched copy, coverage and mutants of release 1.1 (signoff/uoc_top.toml) and of release 1.2 (signoff/uoc_top_eco.toml), the bank flow to global placement, early constraint checks of both levels, four-state reset simulation and the floorplan check |
 | `make model` | the Murphi models (outside CI) |
 | `make bank-final`, `make top-final` | the flow of each level to GDS |
 | `make top-eco` | the repair after routing: a slew ECO that routes only the nets it changed, a new extraction, LVT cells swapped to SLVT on the extracted wires, and the final stage again; its results are the top's final ones |
