@@ -9,17 +9,14 @@ include $(wildcard mk/*.mk)
 .PHONY: ci bench mutants early checks own-checks-bank own-checks-top signoff-bank signoff-top handoff signoff all compare-builds
 
 # FUNCTION
-# Release 1.2's bench runs on the patched copy.
+# The top's bench, coverage and mutants run on the patched copy.
 bench:
+	$(MAKE) eco-source
 	signoff run signoff/uoc_top.toml --only lock,design,bench --out build/signoff/uoc_top.bench -j $(SIGNOFF_CORES)
 	signoff run signoff/uoc_bank.toml --only lock,design,bench --out build/signoff/uoc_bank.bench -j $(SIGNOFF_CORES)
-	$(MAKE) eco-source
-	signoff run signoff/uoc_top_eco.toml --only lock,design,bench --out build/signoff/uoc_top_eco.bench -j $(SIGNOFF_CORES)
 
-# Coverage and mutants of release 1.1 and of release 1.2's patched copy.
 mutants: | $(ECO_SOURCE)/rtl/uoc_top.sv
 	signoff run signoff/uoc_top.toml --only coverage,mutants --out build/signoff/uoc_top.mutants -j $(SIGNOFF_CORES)
-	signoff run signoff/uoc_top_eco.toml --only coverage,mutants --out build/signoff/uoc_top_eco.mutants -j $(SIGNOFF_CORES)
 
 # EARLY CONSTRAINT CHECKS
 early: bank-place top-synth bank-sram-power
@@ -27,7 +24,7 @@ early: bank-place top-synth bank-sram-power
 	signoff run signoff/uoc_top.toml --early build/uoc_top/results/asap7/uoc_top/base/1_2_yosys.v --out build/signoff/uoc_top.early -j $(SIGNOFF_CORES)
 
 # OWN CHECKS
-checks: bank-place
+checks: bank-place | $(ECO_SOURCE)/rtl/uoc_top.sv
 	scripts/four_state_reset.sh
 	$(MAKE) check-floorplan
 
@@ -67,10 +64,11 @@ handoff:
 	$(MAKE) timing-excerpts-bank timing-excerpts-top RUN=$(RUN)
 	$(MAKE) views
 
-# The whole build and sign-off from an empty build folder, release 1.2's
-# ECO included, without the hand-off. The bank's flow and the top's synthesis run side by side; the
-# top's flow then starts from the bank's views and skew report while the
-# bank's sign-off and own checks run beside it (eight jobs and four threads).
+# The whole build and sign-off from an empty build folder, without the
+# hand-off. The bank's flow and the top's synthesis of the patched copy run
+# side by side; the top's flow then starts from the bank's views and skew
+# report while the bank's sign-off and own checks run beside it (eight jobs
+# and four threads).
 # The top's sign-off and own checks run side by side too (eleven jobs, and two
 # flat timing sessions). Each side's log is in build/logs, and a failure on
 # either side fails the target once both have ended.
@@ -95,13 +93,12 @@ signoff:
 	tail -n 40 $(SIGNOFF_LOGS)/signoff_top.log; \
 	echo "signoff: top sign-off exit $$top ($(SIGNOFF_LOGS)/signoff_top.log), top own checks exit $$own"; \
 	test $$top = 0 -a $$own = 0
-	$(MAKE) signoff-eco
 
 # REPEAT
 # The results of this build against another build folder of the same commit
 # (OTHER=path), each level's databases byte for byte, and its SPEF and GDS
-# without the dates that their writers put in. COMPARE_ECO=1 adds release
-# 1.2's ECO results.
+# without the dates that their writers put in. COMPARE_ECO=1 adds the results
+# of release 1.2's ECO stage, which runs at commit b3a38d3.
 compare-builds:
 	@test -n "$(OTHER)" || { echo "compare-builds: set OTHER to the other build folder"; exit 1; }
 	python3 scripts/compare_builds.py build $(OTHER) $(if $(COMPARE_ECO),--eco)
@@ -109,4 +106,3 @@ compare-builds:
 # Every result: the whole build and sign-off, then the hand-off on its layouts.
 all: signoff
 	$(MAKE) handoff
-	$(MAKE) handoff-eco

@@ -166,10 +166,12 @@ if {$::uoc_mode eq "shift"} {
 }
 
 # CLOCK CROSSINGS
-# The MBIST run level crosses from tck to clk through a two-flop synchronizer.
-# MBIST done crosses from clk to tck through another, and the fail bits that
-# it qualifies are held while done is high. Each direction is bounded to one
-# clk period, without clock latency, and has no hold check.
+# The MBIST run level launches at the falling tck edge and crosses to clk
+# through a two-flop synchronizer. MBIST done crosses from clk to tck through
+# another, and the fail bits that it qualifies come from a register that
+# loads only when a run ends, so they are stable while tck can see done high.
+# Each direction is bounded to one clk period from either tck edge, without
+# clock latency, and has no hold check.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 # Asynchronous crossing from tck to clk: no hold check.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]

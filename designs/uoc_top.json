@@ -1,31 +1,31 @@
 {
   "top": "uoc_top",
   "files": [
-    "rtl/uoc_pkg.sv",
-    "rtl/uoc_bank.sv",
-    "rtl/uoc_bank_fill.sv",
-    "rtl/uoc_bank_filter.sv",
-    "rtl/uoc_bank_filter_entry.sv",
-    "rtl/uoc_bank_lookup.sv",
-    "rtl/uoc_bank_state.sv",
-    "rtl/uoc_clock_gate.sv",
-    "rtl/uoc_data_sram.sv",
-    "rtl/uoc_mbist.sv",
-    "rtl/uoc_reset_sync.sv",
-    "rtl/uoc_sync.sv",
-    "rtl/uoc_tag_sram.sv",
-    "rtl/uoc_tap.sv",
-    "rtl/uoc_top.sv",
-    "rtl/uoc_top_arbiter.sv",
-    "rtl/uoc_top_crossbar.sv",
-    "rtl/uoc_top_fill_data.sv",
-    "rtl/uoc_top_fill_port.sv",
-    "rtl/uoc_top_flush.sv",
-    "rtl/uoc_top_lookup_port.sv",
-    "rtl/uoc_top_mbist_control.sv",
-    "rtl/uoc_top_request_mux.sv",
-    "rtl/uoc_top_store_port.sv",
-    "rtl/uoc_top_tracker.sv"
+    "build/eco/source/rtl/uoc_pkg.sv",
+    "build/eco/source/rtl/uoc_bank.sv",
+    "build/eco/source/rtl/uoc_bank_fill.sv",
+    "build/eco/source/rtl/uoc_bank_filter.sv",
+    "build/eco/source/rtl/uoc_bank_filter_entry.sv",
+    "build/eco/source/rtl/uoc_bank_lookup.sv",
+    "build/eco/source/rtl/uoc_bank_state.sv",
+    "build/eco/source/rtl/uoc_clock_gate.sv",
+    "build/eco/source/rtl/uoc_data_sram.sv",
+    "build/eco/source/rtl/uoc_mbist.sv",
+    "build/eco/source/rtl/uoc_reset_sync.sv",
+    "build/eco/source/rtl/uoc_sync.sv",
+    "build/eco/source/rtl/uoc_tag_sram.sv",
+    "build/eco/source/rtl/uoc_tap.sv",
+    "build/eco/source/rtl/uoc_top.sv",
+    "build/eco/source/rtl/uoc_top_arbiter.sv",
+    "build/eco/source/rtl/uoc_top_crossbar.sv",
+    "build/eco/source/rtl/uoc_top_fill_data.sv",
+    "build/eco/source/rtl/uoc_top_fill_port.sv",
+    "build/eco/source/rtl/uoc_top_flush.sv",
+    "build/eco/source/rtl/uoc_top_lookup_port.sv",
+    "build/eco/source/rtl/uoc_top_mbist_control.sv",
+    "build/eco/source/rtl/uoc_top_request_mux.sv",
+    "build/eco/source/rtl/uoc_top_store_port.sv",
+    "build/eco/source/rtl/uoc_top_tracker.sv"
   ],
   "inc": [],
   "clocks": [
@@ -55,11 +55,11 @@
   "bench": {
     "top": "uoc_top_tb",
     "files": [
-      "tb/uoc_top_tb.sv"
+      "build/eco/source/tb/uoc_top_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/eco/source/tests/cases"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -78,7 +78,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/uoc_model.py",
+  "model": "build/eco/source/model/uoc_model.py",
   "macros": [
     "fakeram_32x46",
     "fakeram7_128x64",

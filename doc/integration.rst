@@ -223,9 +223,10 @@ at most 25.6 ps at TT (limit 60 ps, run top-20). The bank times are from the
 bank's own clock pin, and the bank's arrival inside the top adds the top's
 trunk.
 
-The only paths between ``clk`` and ``tck`` are the MBIST run level, the MBIST
-done level and the fail bits, each bounded to 1.111 ns with no hold check. The
-two clocks may come from unrelated sources.
+The only paths between ``clk`` and ``tck`` are the MBIST run level, launched
+at the falling edge of ``tck``, the MBIST done level and the fail bits, each
+bounded to 1.111 ns with no hold check. The two clocks may come from unrelated
+sources.
 
 Supply
 ------
@@ -355,7 +356,9 @@ Test access port and MBIST
 The test access port follows the IEEE 1149.1 state machine. ``tdo`` changes
 on the falling edge of ``tck`` and is 0 outside Shift-IR and Shift-DR. The
 instruction register has four bits, captures 0001 and shifts least
-significant bit first.
+significant bit first. The instruction and the MBIST run bit are loaded at
+the falling edge of ``tck`` in Update-IR and Update-DR, so a tester may stop
+``tck`` low in either state.
 
 ============  =====  ======  =================================================
 instruction   code   length  data register
@@ -382,7 +385,9 @@ An MBIST run goes as follows:
    cycle after it.
 4. Load MBIST_STATUS and read it until done is 1. A fail bit set then marks
    its bank faulty. Done reaches the register through a two-flop synchronizer
-   on ``tck``.
+   on ``tck``. A core reset or a new start clears done but leaves the fail
+   bits that the register reads as the last run left them, so a read that
+   sees done 1 always carries that run's fail bits.
 
 Bank disable
 ------------

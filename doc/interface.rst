@@ -354,6 +354,10 @@ Reset
 * Reset clears every valid bit, pseudo-LRU bit and filter entry, sets the
   configuration to its reset values, empties every buffer and aborts an MBIST
   run. The test access port is not reset and keeps its state.
+* Reset clears MBIST done, and the synchronized done that the test access
+  port sees falls within two rising edges of ``tck``. The fail bits that
+  MBIST_STATUS reads are not reset and keep the values of the last run that
+  ended (see MBIST).
 
 ``trst_n`` resets the test access port alone: its state goes to
 Test-Logic-Reset, the instruction to IDCODE and the MBIST run bit to 0. The
@@ -369,13 +373,16 @@ rises and follows ``tms`` from the third.
 MBIST
 -----
 
-The MBIST run bit is a level in a data register of the test access port. It
-crosses to ``clk`` through a two-flop synchronizer. The clk side starts a run
-when the synchronized level rises, and only if it has seen the level low since
-the end of the last core reset. A core reset therefore never starts a run,
-even with the run bit held at 1, and neither does a TAP reset. A rise during
-a run starts the run again, and only the last start has an end flush, 1,608
-cycles after it.
+The MBIST run bit is a level in a data register of the test access port,
+loaded at the falling edge of ``tck`` in Update-DR. It crosses to ``clk``
+through a two-flop synchronizer. The clk side starts a run when the
+synchronized level rises, and only if it has seen the level low since the end
+of the last core reset. A core reset therefore never starts a run, even with
+the run bit held at 1, and neither does a TAP reset. A rise of the run bit
+starts the run in the cycle after the third rising edge of ``clk`` that
+follows that falling edge of ``tck``, or one cycle later when the first
+synchronizer stage misses the change. A rise during a run starts the run
+again, and only the last start has an end flush, 1,608 cycles after it.
 
 A run is treated as a reset of the cache logic:
 
@@ -393,7 +400,13 @@ A run is treated as a reset of the cache logic:
 
 Done stays high until the next start or core reset. It crosses to ``tck``
 through a two-flop synchronizer, and the fail bits are read only while the
-synchronized done is high.
+synchronized done is high. The fail bits that the test access port reads are
+a copy of the banks' fail bits, taken in the cycle in which a run ends. Core
+resets and starts leave the copy as it is, so it never changes while the
+synchronized done can still be high, and it changes again only when the next
+run ends. A status capture in the two ``tck`` periods after a core reset or a
+start therefore reads done 0, or done 1 with the fail bits of the last run.
+Before the first run the copy is undefined and reads as 0, since done is low.
 
 March C- with background 0: up (w0); up (r0, w1); up (r1, w0); down (r0, w1);
 down (r1, w0); up (r0). Each read is compared with the expected word.
@@ -408,7 +421,11 @@ Test access port
 
 The test access port follows the IEEE 1149.1 state machine. The instruction
 register has four bits, loads 0001 in Capture-IR, and shifts least significant
-bit first from ``tdi`` to ``tdo``.
+bit first from ``tdi`` to ``tdo``. As in the standard, the instruction is
+loaded at the falling edge of ``tck`` in Update-IR and set to IDCODE at the
+falling edge in Test-Logic-Reset, and the MBIST run bit is loaded at the
+falling edge in Update-DR. A ``tck`` stopped low in either update state
+therefore leaves the new value in place.
 
 ============  ==============  ======  ===================================
 instruction   code            length  data register
@@ -463,6 +480,8 @@ lookup or fill to a disabled bank           granted; the lookup misses and the f
                                             dropped. The bank's filter compares, hits,
                                             flushes and sweeps as when it is enabled
 MBIST start against traffic                 ready falls, outstanding lookups get no response
+MBIST_STATUS capture against a core reset   done 0, or done 1 with the fail bits of the last
+or an MBIST start                           run that ended
 rst_n alone                                 see Reset; the TAP keeps its state
 trst_n alone                                the cache keeps running; no MBIST start
 ==========================================  ================================================

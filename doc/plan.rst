@@ -249,9 +249,13 @@ registers is 50 ps either way, inside the 100 ps limit across the levels.
 Skew is held to 80 ps inside a bank.
 
 The only crossings between ``clk`` and ``tck`` are the MBIST run level
-(tck to clk) and the MBIST done level (clk to tck), each through a two-flop
-synchronizer, and the fail bits, which are read only while the synchronized
-done is high.
+(tck to clk, launched at the falling edge of ``tck`` in Update-DR) and the
+MBIST done level (clk to tck), each through a two-flop synchronizer, and the
+fail bits. The fail bits that reach ``tck`` come from a register at the top
+that loads in the cycle after done rises and that neither a core reset nor a
+start changes. They are read only while the synchronized done is high, which
+is two ``tck`` periods after they settle at the earliest, so they never change
+while ``tck`` can see done high.
 
 Modes
 ~~~~~

@@ -30,8 +30,9 @@ TOP_FLOW = $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)'
 .PHONY: top-synth top-floorplan top-place top-placed top-cts top-grt top-route top-final top-extract top-eco top-bumps top-image top-grid-image \
 	check-top-floorplan top-bank-views
 
-# Synthesis needs no bank views: the bank is a black box.
-top-synth:
+# Synthesis needs no bank views: the bank is a black box. It reads the
+# patched copy of the RTL.
+top-synth: | build/eco/source/rtl/uoc_top.sv
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' clean_synth
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' $(TOP_RESULTS)/1_2_yosys.v
 

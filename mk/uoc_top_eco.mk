@@ -1,8 +1,10 @@
-# RELEASE 1.2: BANK DISABLE
-# Release 1.1's RTL, bench and model stay as they are. The release 1.2 change
-# is a set of patches in eco/, applied to a copy of them, and a scripted stage
-# on release 1.1's final top database.
+# PATCHED SOURCE
+# Release 1.1's RTL, bench and model stay as they are. Each later change is a
+# set of patches that make applies to a copy of them, in release order:
+# release 1.2's bank disable (eco/*.patch) and release 1.3's test access port
+# fixes (eco/tap/*.patch). The top is built from this copy.
 ECO_SOURCE = build/eco/source
+ECO_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/tap/*.patch))
 ECO_SYNTH_WORK = build/eco/synth
 ECO_SYNTH = $(ECO_SYNTH_WORK)/results/asap7/uoc_top/base/1_2_yosys.v
 
@@ -13,7 +15,7 @@ eco-source:
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r rtl tb model tests $(ECO_SOURCE)/
-	for patch in $(sort $(wildcard eco/*.patch)); do \
+	for patch in $(ECO_PATCHES); do \
 	  patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; \
 	done
 	cd $(ECO_SOURCE) && python3 model/gen_cases.py
@@ -84,11 +86,11 @@ ECO_CHECKS = build/own_checks/bank_disable
 .PHONY: own-checks-eco signoff-eco handoff-eco
 
 own-checks-eco: | $(TOP_FUNC_ECO_RESULTS)/6_final.odb $(ECO_SOURCE)/rtl/uoc_top.sv
-	FOUR_STATE_DESIGN=designs/uoc_top_eco.json FOUR_STATE_WORK=$(ECO_CHECKS)/four_state scripts/four_state_reset.sh
+	FOUR_STATE_DESIGN=designs/uoc_top.json FOUR_STATE_WORK=$(ECO_CHECKS)/four_state scripts/four_state_reset.sh
 	SCAN_SHIFT_WORK=$(ECO_CHECKS)/scan_shift $(MAKE) scan-shift-top OWN_CHECKS_TOP=$(TOP_FUNC_ECO_RESULTS)
 	$(MAKE) vt-mix-top flat-timing OWN_CHECKS_TOP=$(TOP_FUNC_ECO_RESULTS) FLAT_OUT=$(ECO_CHECKS)/flat_timing
 	$(MAKE) check-top-floorplan
-	POWER_TOP_RESULTS=$(TOP_FUNC_ECO_RESULTS) POWER_DESIGN=designs/uoc_top_eco.json POWER_WORK=$(ECO_CHECKS)/power_ratio \
+	POWER_TOP_RESULTS=$(TOP_FUNC_ECO_RESULTS) POWER_DESIGN=designs/uoc_top.json POWER_WORK=$(ECO_CHECKS)/power_ratio \
 	  scripts/power_ratio.sh cache
 
 # Release 1.1's top must be signed off first, since the ECO starts from its

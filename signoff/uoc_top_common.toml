@@ -112,7 +112,7 @@ reason = "core and test resets, asserted asynchronously and released through two
 scheme = "synchroniser"
 from = ["u_tap.mbist_run"]
 to = ["u_mbist_control.u_run_sync.stage_1_q*"]
-reason = "MBIST run level from the TAP data register into clk"
+reason = "MBIST run level from the TAP data register, loaded at the falling tck edge in Update-DR, into clk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -122,6 +122,6 @@ reason = "MBIST done from clk into tck"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bank_*.mbist_fail"]
+from = ["u_mbist_control.fail_q*"]
 to = ["u_tap.dr_shift_q*"]
-reason = "the banks' fail bits are held while done is high, and the TAP captures them only while the synchronized done is high"
+reason = "the fail bits come from a register that loads only in the cycle after done rises, two tck periods before the TAP can first capture them with the synchronized done high, and that neither a core reset nor a start changes; the TAP captures them only while the synchronized done is high"

@@ -1,5 +1,5 @@
 include = ["signoff/uoc_top.limits.toml", "signoff/uoc_top_common.toml", "flow/uoc_top/bumps.toml"]
-design = "designs/uoc_top_eco.json"
+design = "designs/uoc_top.json"
 
 [vars]
 bank_views = "build/uoc_bank/abstract"

@@ -6,11 +6,13 @@ TOP_FLOW_DIR = flow/uoc_top
 BANK_VIEWS = build/uoc_bank/abstract
 
 # SYNTHESIS
-# The bank is a hardened black box. Its RTL stays in the file list so that the
+# The top is built from the patched copy of the RTL (make eco-source). The
+# bank is a hardened black box. Its RTL stays in the file list so that the
 # netlist does not depend on whether the abstract exists yet.
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = rtl/uoc_pkg.sv \
-                       $(filter-out rtl/uoc_pkg.sv,$(sort $(wildcard rtl/uoc_*.sv)))
+TOP_SOURCE = build/eco/source/rtl
+export VERILOG_FILES = $(TOP_SOURCE)/uoc_pkg.sv \
+                       $(filter-out $(TOP_SOURCE)/uoc_pkg.sv,$(sort $(wildcard $(TOP_SOURCE)/uoc_*.sv)))
 export SYNTH_BLACKBOXES = uoc_bank
 export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW_DIR)/synth_bank.tcl
 export SDC_FILE = constraints/uoc_top_common.sdc
