@@ -1,0 +1,257 @@
+--- a/tb/uoc_top_tb.sv
++++ b/tb/uoc_top_tb.sv
+@@ -171,13 +171,18 @@
+     end
+   end
+ 
+-  // The test clock runs at 25 MHz with a phase unrelated to clk.
++  // The test clock runs at 25 MHz with a phase unrelated to clk. While tck_hold is set it stops low after its
++  // next falling edge, and it starts again on the same 20 ns grid.
++  logic tck_hold;
++
+   initial begin
+     tck = 1'b0;
+     #13.7;
+     forever begin
+       #20.0;
+-      tck = ~tck;
++      if (tck || !tck_hold) begin
++        tck = ~tck;
++      end
+     end
+   end
+ 
+@@ -901,6 +906,210 @@
+     tap_resync();
+   endtask
+ 
++  // PORTS AFTER THE REPLAY
++  // one clk cycle, sampled where the rows are checked
++  task automatic next_cycle();
++    @(posedge clk);
++    cycle++;
++    #(period_ns * 0.8);
++  endtask
++
++  task automatic drive_idle();
++    stim_t idle;
++    idle = '0;
++    idle.rst_n = 1'b1;
++    drive(idle);
++  endtask
++
++  // MBIST START WITH TCK STOPPED IN UPDATE-DR
++  localparam int START_EDGE = 3;             // rising clk edges after the load; the run starts in the next cycle
++  localparam int STOPPED_TCK_CYCLES = 2000;
++
++  // one bit into the selected data register, with tck stopped low after the falling edge in Update-DR
++  task automatic tap_dr_stop_in_update(input logic data_in);
++    logic out_bit;
++    tap_step(1'b1, 1'b0, out_bit);
++    tap_step(1'b0, 1'b0, out_bit);
++    tap_step(1'b0, 1'b0, out_bit);
++    tap_step(1'b1, data_in, out_bit);
++    tap_step(1'b1, 1'b0, out_bit);
++    tck_hold = 1'b1;
++    @(negedge tck);
++  endtask
++
++  // Update-DR to Run-Test/Idle at the first rising edge after the restart
++  task automatic tap_restart();
++    tms = 1'b0;
++    tdi = 1'b0;
++    tck_hold = 1'b0;
++    @(posedge tck);
++  endtask
++
++  task automatic mbist_start_stopped_tck();
++    realtime load_time;
++    realtime first_edge_time;
++    logic [2:0] ready;
++    int low_edge;
++    int offset;
++
++    drive_idle();
++    tap_set_run(1'b0, 1'b1);
++    ready = {fetch0_ready, fetch1_ready, fill_ready};
++    if (ready !== 3'b111) begin
++      fail($sformatf("ready is %b before the MBIST start with tck stopped, expected 111", ready));
++    end
++
++    // load the run bit and stop tck low
++    tap_dr_stop_in_update(1'b1);
++    load_time = $realtime;
++
++    // ready in the cycles after the load edge
++    low_edge = 0;
++    for (int edge_count = 1; edge_count <= STOPPED_TCK_CYCLES && low_edge == 0; edge_count++) begin
++      next_cycle();
++      if (edge_count == 1) begin
++        first_edge_time = $realtime - period_ns * 0.8;
++      end
++      ready = {fetch0_ready, fetch1_ready, fill_ready};
++      if (ready !== 3'b111) begin
++        low_edge = edge_count;
++        if (ready !== 3'b000) fail($sformatf("ready is %b at the MBIST start, expected all three low", ready));
++      end
++    end
++
++    if (low_edge == 0) begin
++      fail($sformatf("no MBIST run started in %0d cycles of clk after the falling tck edge in Update-DR, with tck stopped low (ready stayed 111)",
++                     STOPPED_TCK_CYCLES));
++    end else if (low_edge != START_EDGE + 1 && low_edge != START_EDGE + 2) begin
++      fail($sformatf("ready fell in the cycle after clk edge %0d from the falling tck edge in Update-DR, expected after edge %0d or %0d",
++                     low_edge, START_EDGE + 1, START_EDGE + 2));
++    end else begin
++      $display("MBIST start with tck stopped low: tck fell %.3f ns before the first clk edge, the run started in the cycle after clk edge %0d (%0s)",
++               first_edge_time - load_time, low_edge - 1, low_edge == START_EDGE + 1 ? "first stage took the change" : "first stage missed it");
++    end
++
++    // the run ends with tck still stopped
++    if (low_edge != 0) begin
++      offset = 1;
++      while (!flush_valid && offset <= WINDOW_LIMIT) begin
++        check_mbist_window();
++        next_cycle();
++        offset++;
++      end
++      if (offset != MBIST_END_FLUSH) begin
++        fail($sformatf("the MBIST end flush came %0d cycles after the start, expected %0d", offset, MBIST_END_FLUSH));
++      end
++      if (!flush_snoop || flush_id != 0) fail("the MBIST end flush lacks flush_snoop");
++      if (fetch0_ready || fetch1_ready || fill_ready) fail("ready is high in the cycle of the MBIST end flush");
++      next_cycle();
++      ready = {fetch0_ready, fetch1_ready, fill_ready};
++      if (ready !== 3'b111) fail($sformatf("ready is %b in the cycle after the MBIST end flush, expected 111", ready));
++    end
++
++    // restart tck; the run bit reads back as loaded
++    tap_restart();
++    tap_set_run(1'b1, 1'b1);
++  endtask
++
++  // MBIST STATUS ACROSS A CORE RESET
++  localparam int STATUS_LENGTH = 9;
++  localparam logic [7:0] FAULT_FAIL = 8'h01 << FAULT_BANK;
++  localparam int START_WAIT = 40;            // cycles from Run-Test/Idle to ready falling, with margin
++  localparam int RELEASE_CYCLES = 16;        // cycles after a core reset in which no run may start
++
++  task automatic mbist_status_across_reset();
++    logic out_bit;
++    logic [63:0] got;
++    logic done;
++    logic [7:0] fail_bits;
++    realtime reset_time;
++    realtime capture_time;
++
++    // run with the stuck-at bit in bank 5
++    drive_idle();
++    tap_reset_release(3'b011);
++    sram_fault(1'b1);
++    tap_set_run(1'b0, 1'b0);
++    tap_set_run(1'b1, 1'b0);
++    for (int wait_cycles = 0; fetch0_ready || fetch1_ready || fill_ready; wait_cycles++) begin
++      if (wait_cycles == START_WAIT) begin
++        fail("no MBIST run started after MBIST_CTRL went from 0 to 1");
++        break;
++      end
++      next_cycle();
++    end
++    #2.5us;
++
++    tap_mbist_status(done, fail_bits);
++    if (done !== 1'b1 || fail_bits !== FAULT_FAIL) begin
++      fail($sformatf("MBIST_STATUS after the run read done %b fail %b, expected done 1 with fail %b", done, fail_bits, FAULT_FAIL));
++    end
++
++    // same read with rst_n falling 5 ns after the falling tck edge in Select-DR-Scan
++    tap_step(1'b1, 1'b0, out_bit);
++    @(negedge tck);
++    tms = 1'b0;
++    tdi = 1'b0;
++    #5.0;
++    rst_n = 1'b0;
++    reset_time = $realtime;
++    @(posedge tck);
++    tap_step(1'b0, 1'b0, out_bit);
++    capture_time = $realtime;
++    got = '0;
++    for (int i = 0; i < STATUS_LENGTH; i++) begin
++      tap_step(i == STATUS_LENGTH - 1, 1'b0, out_bit);
++      got[i] = out_bit;
++    end
++    tap_step(1'b1, 1'b0, out_bit);
++    tap_step(1'b0, 1'b0, out_bit);
++
++    done = got[0];
++    fail_bits = got[8:1];
++    if (done === 1'b1 && fail_bits === FAULT_FAIL) begin
++      $display("MBIST_STATUS captured %.1f ns after rst_n fell: done 1 with fail %b, the last run's", capture_time - reset_time, fail_bits);
++    end else if (done === 1'b0 && fail_bits === 8'h00) begin
++      $display("MBIST_STATUS captured %.1f ns after rst_n fell: done 0", capture_time - reset_time);
++    end else begin
++      fail($sformatf("MBIST_STATUS captured %.1f ns after rst_n fell read done %b fail %b, expected done 1 with fail %b, or done 0 with fail 00000000",
++                     capture_time - reset_time, done, fail_bits, FAULT_FAIL));
++    end
++
++    // outputs in reset
++    next_cycle();
++    if (fetch0_ready || fetch1_ready || fill_ready || flush_valid || dec0_valid || dec1_valid) begin
++      fail("ready, flush_valid or dec_valid is high while rst_n is low");
++    end
++
++    // release between clk edges, then e1 and e2
++    @(posedge clk);
++    cycle++;
++    #(period_ns * 0.1);
++    rst_n = 1'b1;
++    #(period_ns * 0.7);
++    next_cycle();
++    if (fetch0_ready || fetch1_ready || fill_ready || flush_valid) fail("ready or flush_valid is high between e1 and e2");
++    next_cycle();
++    if (!flush_valid || !flush_snoop) fail("no flush with flush_snoop in the first cycle after reset");
++    if (fetch0_ready || fetch1_ready || fill_ready) fail("ready is high in the first cycle after reset");
++
++    // the run bit is still 1, and no run starts
++    for (int i = 0; i < RELEASE_CYCLES; i++) begin
++      next_cycle();
++      if (!fetch0_ready || !fetch1_ready || !fill_ready) begin
++        fail($sformatf("ready is %b%b%b %0d cycles after the first cycle after reset, expected 111", fetch0_ready, fetch1_ready,
++                       fill_ready, i + 1));
++        break;
++      end
++    end
++
++    tap_mbist_status(done, fail_bits);
++    if (done !== 1'b0 || fail_bits !== 8'h00) begin
++      fail($sformatf("MBIST_STATUS after the core reset read done %b fail %b, expected done 0 with fail 00000000", done, fail_bits));
++    end
++    sram_fault(1'b0);
++  endtask
++
+   task automatic tap_script();
+     logic out_bit;
+     trst_n = 1'b0;
+@@ -1022,6 +1231,7 @@
+     trst_edges = 0;
+     tms = 1'b1;
+     tdi = 1'b0;
++    tck_hold = 1'b0;
+     probe_cycle = -1;
+     cycle = -1;
+     row_now = 0;
+@@ -1078,6 +1288,14 @@
+     started = 1'b1;
+     wait (rows_done === 1'b1 && tap_done === 1'b1);
+ 
++    // DIRECTED TAP CASES
++    if (test == "mbist") begin
++      mbist_start_stopped_tck();
++    end
++    if (test == "reset") begin
++      mbist_status_across_reset();
++    end
++
+     if (test == "fetch") begin
+       $display("FIGURE ops_per_cycle %.3f", real'(measured_ops) / real'(measured_cycles));
+       $display("FIGURE fetch_latency_cycles %0d", latency_max);
