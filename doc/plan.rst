@@ -616,8 +616,10 @@ RTL freeze
 The RTL is frozen at commit 3799fcf. The bank's routed sign-off (run
 bank-28), the top's placement and clock tree (run top-12) and the bench's
 mutant draws called for no RTL change since. A later RTL change needs a
-reason from a report, a review finding or a failing test, and is made as an
-ECO. Coverage runs in CI from here on.
+reason from a report, a review finding or a failing test. It is held as a
+patch in eco/ that make applies to a copy of the RTL, and laid out as an ECO
+(release 1.2) or in a new run of the top from the patched copy (release
+1.3). Coverage runs in CI from here on.
 
 The planned sizes stay those of the specification, 22,000 cells a bank and
 17,000 at the top. The cell counts in the locked limits (44,000 and 34,000)
@@ -713,11 +715,51 @@ rail                            (0.961%) is held to 0.981% in the run record, si
                                 the command gives the worse rail as its figure
 ==================  ==========  ==================================================
 
-``make signoff`` runs release 1.1's build and sign-off and then the ECO
-(``make signoff-eco``): the patched copy and its synthesis (about 7 min),
-the stage (46 min in run top-35, 26 of them the one detailed route), and the
-ECO's sign-off beside its own checks (41 min, most of it DRC). Added to
-release 1.1's 5 h 8 min that is about 6 h 45 min, over the six-hour aim by
-the ECO's route and DRC. Run top-35 ran the ECO's targets in the build
-folder of release 1.1's run top-32 rather than in one call from a clean
-checkout.
+At commit b3a38d3, ``make signoff`` ran release 1.1's build and sign-off
+and then the ECO (``make signoff-eco``): the patched copy and its synthesis
+(about 7 min), the stage (46 min in run top-35, 26 of them the one detailed
+route), and the ECO's sign-off beside its own checks (41 min, most of it
+DRC). Added to release 1.1's 5 h 8 min that is about 6 h 45 min, over the
+six-hour aim by the ECO's route and DRC. Run top-35 ran the ECO's targets in
+the build folder of release 1.1's run top-32 rather than in one call from a
+clean checkout. From release 1.3 on the layout no longer comes from this
+stage (Release 1.3).
+
+Release 1.3: test access port
+-----------------------------
+
+Release 1.3 mends two faults in the MBIST path of the test access port.
+
+* The instruction register and the MBIST run bit loaded at the rising edge
+  of ``tck`` that leaves Update-IR and Update-DR. IEEE 1149.1 loads them at
+  the falling edge in those states, and a tester may stop ``tck`` low there.
+  With ``tck`` stopped no run started, and with ``tck`` running every run
+  started half a period late. Both registers now load at the falling edge,
+  with the same reset from the TAP's reset synchronizer. Synthesis maps them
+  to DFFASRHQN cells clocked through an inverter on ``tck``, as the ``tdo``
+  register already was, and they stay off the scan chains with the rest of
+  the TAP. The run level now launches at the falling edge, and the
+  crossing's bound, which is set from the ``tck`` clock, covers both edges.
+* The TAP read the banks' fail bits directly, qualified by the synchronized
+  done. A core reset clears those bits about three ``clk`` edges after
+  ``rst_n`` falls and a start clears them at once, while the synchronized
+  done stays high for up to two ``tck`` periods. A capture in that window
+  read done 1 with a failing bank shown passing. The TAP now reads eight
+  registers at the top (``u_mbist_control``) that load from the banks' bits
+  in the cycle after done rises and have no reset, so neither a core reset
+  nor a start changes them. They settle two ``tck`` periods before the TAP
+  can first capture them with done high.
+
+The frozen RTL, bench and model stay as they are. The change is a second
+set of patches, eco/tap/rtl.patch and eco/tap/bench.patch, which ``make
+eco-source`` applies to the copy after release 1.2's.
+
+A second ECO on release 1.2's database would have added a stage of about 50
+minutes and its sign-off to a chain that already took about 6 h 45 min from
+a clean checkout. Release 1.3 is a new run of the top instead. The top's
+flow synthesizes the patched copy (flow/uoc_top/config.mk), and ``make
+signoff`` builds the bank and this top from a clean checkout and signs both
+off. The bank's RTL is not patched, so its flow and layout are release
+1.1's. Release 1.2's ECO stage (flow/uoc_top/eco_bank_disable.tcl), its
+targets in mk/uoc_top_eco.mk and its configuration (signoff/uoc_top_eco.toml)
+stay in the tree, outside the build and CI. They run at commit b3a38d3.

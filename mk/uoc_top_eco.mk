@@ -23,7 +23,8 @@ eco-source:
 $(ECO_SOURCE)/rtl/uoc_top.sv:
 	$(MAKE) eco-source
 
-# The patched RTL's synthesis is the reference of the ECO's equivalence check.
+# The patched copy's synthesis outside the top's flow, the reference of
+# release 1.2's equivalence check (signoff/uoc_top_eco.toml).
 ECO_ORFS = setarch $(shell uname -m) -R $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(ECO_SYNTH_WORK) FLOW_HOME=$(FLOW_HOME) \
 	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' \
@@ -32,7 +33,11 @@ eco-synth: | $(ECO_SOURCE)/rtl/uoc_top.sv
 	$(ECO_ORFS) clean_synth
 	$(ECO_ORFS) $(ECO_SYNTH)
 
-# THE ECO STAGE
+# RELEASE 1.2'S ECO STAGE
+# The targets from here on made release 1.2 from release 1.1's final top,
+# which the build no longer makes, so they stay outside make signoff and CI
+# and run at commit b3a38d3.
+#
 # On a copy of release 1.1's final results (flow variant bank_disable): the
 # change itself (flow/uoc_top/eco_bank_disable.tcl), then release 1.1's repair
 # after routing as it stands, with the extraction ahead of each repair.
