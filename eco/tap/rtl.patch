@@ -62,10 +62,24 @@ diff -ru a/rtl/uoc_top_mbist_control.sv b/rtl/uoc_top_mbist_control.sv
  
    // Cache hold
    output logic busy,
-@@ -61,6 +63,19 @@
+@@ -46,6 +48,7 @@
+   logic done_q;
+   logic done_previous_q;
+   logic end_q;
++  logic busy_q;
  
-   assign run_end = done_q & !done_previous_q;
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -59,12 +62,26 @@
+     end
+   end
  
+-  assign run_end = done_q & !done_previous_q;
++  // The banks leave reset two edges after this unit, so after a core reset
++  // with no clk edge inside it done can rise again for a cycle from the
++  // banks' old done. Only a rise while a run holds the cache ends a run.
++  assign run_end = done_q & !done_previous_q & busy_q;
++
 +  // FAIL BITS FOR THE TAP
 +  // The TAP reads these in tck without a synchronizer, qualified by the
 +  // synchronized done. They load only at the end of a run and have no reset,
@@ -78,11 +92,15 @@ diff -ru a/rtl/uoc_top_mbist_control.sv b/rtl/uoc_top_mbist_control.sv
 +      fail_q <= bank_fail;
 +    end
 +  end
-+
+ 
    // CACHE HOLD
    // The hold lasts to the cycle of the end-of-run flush.
-   logic busy_q;
-@@ -79,5 +94,6 @@
+-  logic busy_q;
+-
+   assign busy_next = start_q | (busy_q & !end_q);
+ 
+   always_ff @(posedge clk) begin
+@@ -79,5 +96,6 @@
    assign start = start_q;
    assign busy = busy_q;
    assign done = done_q;
