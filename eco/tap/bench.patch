@@ -1,6 +1,25 @@
 --- a/tb/uoc_top_tb.sv
 +++ b/tb/uoc_top_tb.sv
-@@ -171,13 +171,18 @@
+@@ -157,6 +157,9 @@
+   int failures;
+ 
+   // CLOCKS
++  // While clk_hold is set clk stays low from its next falling edge, and it starts again on the same grid.
++  logic clk_hold;
++
+   initial begin
+     clk = 1'b0;
+     if (!$value$plusargs("period_ns=%f", period_ns)) begin
+@@ -165,19 +168,26 @@
+     high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+     forever begin
+       #(period_ns - high_ns);
+-      clk = 1'b1;
++      if (!clk_hold) begin
++        clk = 1'b1;
++      end
+       #(high_ns);
+       clk = 1'b0;
      end
    end
  
@@ -21,7 +40,7 @@
      end
    end
  
-@@ -901,6 +906,210 @@
+@@ -901,6 +911,393 @@
      tap_resync();
    endtask
  
@@ -229,18 +248,202 @@
 +    sram_fault(1'b0);
 +  endtask
 +
++  // MBIST STATUS ACROSS A RESET WITHOUT A CLK EDGE
++  localparam real TCK_PERIOD_NS = 40.0;
++  localparam real STOPPED_RESET_NS = 15.0;       // rst_n low with clk stopped low
++  localparam real SHORT_RESET_NS = 0.5;          // rst_n low between two rising edges of a running clk
++  localparam real STOPPED_CLK_DELAY_NS = 0.2;    // last falling clk edge to rst_n falling
++  localparam real SHORT_RESET_DELAY_NS = 0.3;    // rising clk edge to rst_n falling
++  localparam real CAPTURE_AFTER_RESET_NS = 10.0; // rst_n rising to the capture edge, roughly
++  localparam int RESPONSE_CYCLES = 6;
++
++  realtime clk_rise_time;
++
++  always @(posedge clk) begin
++    clk_rise_time = $realtime;
++  end
++
++  // Since clk need only run while rst_n is released, stop_clk holds clk low for the whole time rst_n is low and
++  // lets it run again as rst_n rises. Otherwise clk keeps running and the pulse fits between two rising edges.
++  task automatic mbist_status_across_reset_without_edge(input logic stop_clk);
++    logic out_bit;
++    logic [63:0] got;
++    logic done;
++    logic [7:0] fail_bits;
++    logic [2:0] ready;
++    string reset_kind;
++    string summary;
++    stim_t lookups;
++    dec_expect_t response;
++    realtime reset_ns;
++    realtime edge_time;
++    realtime fall_time;
++    realtime rise_time;
++    realtime first_edge_time;
++    realtime capture_time;
++
++    reset_kind = stop_clk ? "with clk stopped low" : "between two clk edges";
++    reset_ns = stop_clk ? STOPPED_RESET_NS : SHORT_RESET_NS;
++
++    // fresh run with the stuck-at bit in bank 5
++    drive_idle();
++    sram_fault(1'b1);
++    tap_set_run(1'b0, 1'b1);
++    tap_set_run(1'b1, 1'b0);
++    for (int wait_cycles = 0; fetch0_ready || fetch1_ready || fill_ready; wait_cycles++) begin
++      if (wait_cycles == START_WAIT) begin
++        fail("no MBIST run started after MBIST_CTRL went from 0 to 1");
++        break;
++      end
++      next_cycle();
++    end
++    for (int wait_cycles = 0; !(fetch0_ready && fetch1_ready && fill_ready); wait_cycles++) begin
++      if (wait_cycles == MBIST_END_FLUSH) begin
++        fail($sformatf("ready did not rise within %0d cycles of the MBIST start", MBIST_END_FLUSH));
++        break;
++      end
++      next_cycle();
++    end
++
++    tap_mbist_status(done, fail_bits);
++    if (done !== 1'b1 || fail_bits !== FAULT_FAIL) begin
++      fail($sformatf("MBIST_STATUS after the run read done %b fail %b, expected done 1 with fail %b", done, fail_bits, FAULT_FAIL));
++    end
++
++    // into Capture-DR
++    tap_step(1'b1, 1'b0, out_bit);
++    @(negedge tck);
++    tms = 1'b0;
++    tdi = 1'b0;
++    @(posedge tck);
++
++    // The reset ends about 10 ns before the rising tck edge that captures the status.
++    #(TCK_PERIOD_NS - CAPTURE_AFTER_RESET_NS - reset_ns - 2.0 * period_ns);
++    ready = {fetch0_ready, fetch1_ready, fill_ready};
++    if (ready !== 3'b111) begin
++      fail($sformatf("ready is %b before the reset %s, expected 111", ready, reset_kind));
++    end
++
++    // reset with no rising clk edge while rst_n is low
++    @(posedge clk);
++    if (stop_clk) begin
++      clk_hold = 1'b1;
++      @(negedge clk);
++      #(STOPPED_CLK_DELAY_NS);
++    end else begin
++      #(SHORT_RESET_DELAY_NS);
++    end
++    rst_n = 1'b0;
++    fall_time = $realtime;
++    edge_time = clk_rise_time;
++    #(reset_ns / 2.0);
++    if (fetch0_ready || fetch1_ready || fill_ready || flush_valid || dec0_valid || dec1_valid) begin
++      fail($sformatf("ready, flush_valid or dec_valid is high while rst_n is low (reset %s)", reset_kind));
++    end
++    #(reset_ns / 2.0);
++    rst_n = 1'b1;
++    clk_hold = 1'b0;
++    rise_time = $realtime;
++    if (clk_rise_time > fall_time) begin
++      fail($sformatf("clk rose at %.3f ns while rst_n was low", clk_rise_time));
++    end
++
++    fork
++      // status capture and shift
++      begin
++        @(posedge tck);
++        capture_time = $realtime;
++        got = '0;
++        for (int i = 0; i < STATUS_LENGTH; i++) begin
++          tap_step(i == STATUS_LENGTH - 1, 1'b0, out_bit);
++          got[i] = out_bit;
++        end
++        tap_step(1'b1, 1'b0, out_bit);
++        tap_step(1'b0, 1'b0, out_bit);
++      end
++
++      // release and reset flush
++      begin
++        next_cycle();
++        first_edge_time = $realtime - period_ns * 0.8;
++        if (fetch0_ready || fetch1_ready || fill_ready || flush_valid) fail("ready or flush_valid is high between e1 and e2");
++        next_cycle();
++        if (!flush_valid || !flush_snoop || flush_id != 0) fail("no flush with flush_snoop in the first cycle after reset");
++        if (fetch0_ready || fetch1_ready || fill_ready) fail("ready is high in the first cycle after reset");
++
++        // lookups in the first ready cycle, then no other flush
++        lookups = '0;
++        lookups.rst_n = 1'b1;
++        lookups.redirect = 1'b1;
++        lookups.fetch0_valid = 1'b1;
++        lookups.fetch0_addr = 48'h0000_0000_0040;
++        lookups.fetch1_valid = 1'b1;
++        lookups.fetch1_addr = 48'h0000_0000_1080;
++        response = '0;
++        for (int offset = 1; offset <= RELEASE_CYCLES; offset++) begin
++          @(posedge clk);
++          cycle++;
++          #(period_ns * 0.1);
++          if (offset == 1) begin
++            drive(lookups);
++          end else begin
++            drive_idle();
++          end
++          #(period_ns * 0.7);
++
++          ready = {fetch0_ready, fetch1_ready, fill_ready};
++          if (ready !== 3'b111) begin
++            fail($sformatf("ready is %b %0d cycles after the first cycle after reset, expected 111", ready, offset));
++          end
++          if (flush_valid) begin
++            fail($sformatf("flush_valid is high %0d cycles after the reset flush, expected no other flush since no MBIST run ended",
++                           offset));
++          end
++          response.valid = offset == RESPONSE_CYCLES + 1;
++          check_dec(0, dec0_valid, dec0_hit, dec0_count, dec0_ops, response, 1'b0);
++          check_dec(1, dec1_valid, dec1_hit, dec1_count, dec1_ops, response, 1'b0);
++        end
++      end
++    join
++
++    done = got[0];
++    fail_bits = got[8:1];
++    if (capture_time - fall_time > 2.0 * TCK_PERIOD_NS) begin
++      fail($sformatf("MBIST_STATUS was captured %.1f ns after rst_n fell, more than two tck periods", capture_time - fall_time));
++    end
++    summary = $sformatf("MBIST_STATUS captured %.1f ns after a %.1f ns reset %s (last clk edge %.3f ns before rst_n fell, e1 %.3f ns after it rose)",
++                        capture_time - rise_time, reset_ns, reset_kind, fall_time - edge_time, first_edge_time - rise_time);
++    if (done === 1'b1 && fail_bits === FAULT_FAIL) begin
++      $display("%s: done 1 with fail %b, the last run's", summary, fail_bits);
++    end else if (done === 1'b0 && fail_bits === 8'h00) begin
++      $display("%s: done 0", summary);
++    end else begin
++      fail($sformatf("%s read done %b fail %b, expected done 1 with fail %b, or done 0 with fail 00000000", summary, done, fail_bits,
++                     FAULT_FAIL));
++    end
++
++    // done cleared, and no run started
++    tap_mbist_status(done, fail_bits);
++    if (done !== 1'b0 || fail_bits !== 8'h00) begin
++      fail($sformatf("MBIST_STATUS after the reset %s read done %b fail %b, expected done 0 with fail 00000000", reset_kind, done,
++                     fail_bits));
++    end
++    sram_fault(1'b0);
++  endtask
++
    task automatic tap_script();
      logic out_bit;
      trst_n = 1'b0;
-@@ -1022,6 +1231,7 @@
+@@ -1022,6 +1419,8 @@
      trst_edges = 0;
      tms = 1'b1;
      tdi = 1'b0;
 +    tck_hold = 1'b0;
++    clk_hold = 1'b0;
      probe_cycle = -1;
      cycle = -1;
      row_now = 0;
-@@ -1078,6 +1288,14 @@
+@@ -1078,6 +1477,16 @@
      started = 1'b1;
      wait (rows_done === 1'b1 && tap_done === 1'b1);
  
@@ -250,6 +453,8 @@
 +    end
 +    if (test == "reset") begin
 +      mbist_status_across_reset();
++      mbist_status_across_reset_without_edge(1'b1);
++      mbist_status_across_reset_without_edge(1'b0);
 +    end
 +
      if (test == "fetch") begin

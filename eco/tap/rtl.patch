@@ -62,23 +62,37 @@ diff -ru a/rtl/uoc_top_mbist_control.sv b/rtl/uoc_top_mbist_control.sv
  
    // Cache hold
    output logic busy,
-@@ -46,6 +48,7 @@
+@@ -42,24 +44,43 @@
+   end
+ 
+   // END OF RUN
+-  // Done stays high from the last run until the banks see the next start, so only its rise ends a run.
++  // The banks' done falls three edges after a start and their reset ends two
++  // edges after this unit's, so their done is ignored at those edges. It would
++  // otherwise end a run that has just started again, or end a run after a core
++  // reset too short for the banks to see before this unit left it.
    logic done_q;
    logic done_previous_q;
    logic end_q;
-+  logic busy_q;
++  logic [1:0] done_mask_q;
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -59,12 +62,26 @@
+       done_q <= 1'b0;
+       done_previous_q <= 1'b0;
+       end_q <= 1'b0;
++      done_mask_q <= '1;
+     end else begin
+-      done_q <= &bank_done;
++      done_q <= &bank_done & !start_q & !done_mask_q[0];
+       done_previous_q <= done_q;
+       end_q <= run_end;
++      done_mask_q <= start_q ? '1 : done_mask_q >> 1;
      end
    end
  
 -  assign run_end = done_q & !done_previous_q;
-+  // The banks leave reset two edges after this unit, so after a core reset
-+  // with no clk edge inside it done can rise again for a cycle from the
-+  // banks' old done. Only a rise while a run holds the cache ends a run.
-+  assign run_end = done_q & !done_previous_q & busy_q;
++  assign run_end = done_q & !done_previous_q & !start_q;
 +
 +  // FAIL BITS FOR THE TAP
 +  // The TAP reads these in tck without a synchronizer, qualified by the
@@ -95,12 +109,7 @@ diff -ru a/rtl/uoc_top_mbist_control.sv b/rtl/uoc_top_mbist_control.sv
  
    // CACHE HOLD
    // The hold lasts to the cycle of the end-of-run flush.
--  logic busy_q;
--
-   assign busy_next = start_q | (busy_q & !end_q);
- 
-   always_ff @(posedge clk) begin
-@@ -79,5 +96,6 @@
+@@ -79,5 +100,6 @@
    assign start = start_q;
    assign busy = busy_q;
    assign done = done_q;
