@@ -382,7 +382,9 @@ the run bit held at 1, and neither does a TAP reset. A rise of the run bit
 starts the run in the cycle after the third rising edge of ``clk`` that
 follows that falling edge of ``tck``, or one cycle later when the first
 synchronizer stage misses the change. A rise during a run starts the run
-again, and only the last start has an end flush, 1,608 cycles after it.
+again, and only the last start has an end flush, 1,608 cycles after it. A
+start in the cycle of a run's end flush or later begins a new run after that
+flush.
 
 A run is treated as a reset of the cache logic:
 

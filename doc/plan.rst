@@ -749,6 +749,13 @@ Release 1.3 mends two faults in the MBIST path of the test access port.
   in the cycle after done rises and have no reset, so neither a core reset
   nor a start changes them. They settle two ``tck`` periods before the TAP
   can first capture them with done high.
+* The banks see a start three ``clk`` edges after the control and leave a
+  core reset two edges after it. The control now ignores the banks' done at
+  those edges. Before, a core reset with no ``clk`` edge inside it let done
+  rise again for a cycle from the banks' old done, which loaded the new
+  registers from the banks' cleared bits while ``tck`` still saw done high,
+  and a run restarted in the four cycles before its end flush lost its hold
+  to the old run's end (design review, V1 and V2).
 
 The frozen RTL, bench and model stay as they are. The change is a second
 set of patches, eco/tap/rtl.patch and eco/tap/bench.patch, which ``make

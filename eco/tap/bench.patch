@@ -10,7 +10,7 @@
    initial begin
      clk = 1'b0;
      if (!$value$plusargs("period_ns=%f", period_ns)) begin
-@@ -165,19 +168,26 @@
+@@ -165,19 +168,27 @@
      high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
      forever begin
        #(period_ns - high_ns);
@@ -25,8 +25,9 @@
  
 -  // The test clock runs at 25 MHz with a phase unrelated to clk.
 +  // The test clock runs at 25 MHz with a phase unrelated to clk. While tck_hold is set it stops low after its
-+  // next falling edge, and it starts again on the same 20 ns grid.
++  // next falling edge, and it starts again on the same 20 ns grid. While tck_manual is set a task drives it.
 +  logic tck_hold;
++  logic tck_manual;
 +
    initial begin
      tck = 1'b0;
@@ -34,13 +35,13 @@
      forever begin
        #20.0;
 -      tck = ~tck;
-+      if (tck || !tck_hold) begin
++      if (!tck_manual && (tck || !tck_hold)) begin
 +        tck = ~tck;
 +      end
      end
    end
  
-@@ -901,6 +911,393 @@
+@@ -901,6 +912,544 @@
      tap_resync();
    endtask
  
@@ -431,25 +432,180 @@
 +    sram_fault(1'b0);
 +  endtask
 +
++  // MBIST RESTART JUST BEFORE THE END FLUSH
++  localparam int TCK_HALF_CYCLES = 18;                 // clk cycles in half a tck period
++  localparam int LOAD_START_WAIT = 2000;               // cycles for the TAP to load the run bit, with margin
++  localparam int RESTART_OFFSETS [3] = '{-4, -2, -1};  // second start against the first run's end flush
++
++  // One bit into the selected data register, loaded by a falling tck edge in the middle of clk cycle load_cycle.
++  // The free-running tck keeps its edges on a 20 ns grid that stays nearly in step with clk, so tck stops low in
++  // Exit1-DR and the pulse through Update-DR is driven here.
++  task automatic tap_dr_load_in_cycle(input logic data_in, input int load_cycle);
++    logic out_bit;
++    tap_step(1'b1, 1'b0, out_bit);
++    tap_step(1'b0, 1'b0, out_bit);
++    tap_step(1'b0, 1'b0, out_bit);
++    tap_step(1'b1, data_in, out_bit);
++    tck_hold = 1'b1;
++    @(negedge tck);
++    if (cycle > load_cycle - TCK_HALF_CYCLES) begin
++      fail($sformatf("the TAP stopped in Exit1-DR in cycle %0d, too late to load in cycle %0d", cycle, load_cycle));
++    end
++
++    // Update-DR, and the loading edge half a tck period later
++    tck_manual = 1'b1;
++    wait (cycle >= load_cycle - TCK_HALF_CYCLES);
++    #(period_ns * 0.5);
++    tck = 1'b1;
++    wait (cycle >= load_cycle);
++    #(period_ns * 0.5);
++    tck = 1'b0;
++    tck_manual = 1'b0;
++
++    // Run-Test/Idle after a full low phase
++    #(TCK_PERIOD_NS / 2.0);
++    tap_restart();
++  endtask
++
++  function automatic string from_end(input int at, input int end_flush);
++    return $sformatf("F%s%0d", at < end_flush ? "-" : "+", at < end_flush ? end_flush - at : at - end_flush);
++  endfunction
++
++  function automatic string flush_list(input int flushes [$], input int end_flush);
++    string text;
++    text = "";
++    foreach (flushes[i]) begin
++      text = {text, " ", from_end(flushes[i], end_flush)};
++    end
++    return text == "" ? " none" : text;
++  endfunction
++
++  // The run bit falls and rises again during a run so that the second start lands offset cycles from the first
++  // run's end flush F = s + 1608. The stuck-at bit in bank 5 goes on after that start, so only the second run
++  // can report it.
++  task automatic mbist_restart_before_end(input int offset);
++    logic [2:0] ready;
++    logic done;
++    logic [7:0] fail_bits;
++    int wait_cycles;
++    int first_start;
++    int first_end;
++    int load_cycle;
++    int last_cycle;
++    int ready_cycle;
++    int start;
++    int restart;
++    int flushes [$];
++    int expected_flushes [$];
++    string seen;
++    string expected [2];
++
++    drive_idle();
++    tap_set_run(1'b0, 1'b1);
++    load_cycle = 0;
++    ready_cycle = 0;
++    flushes = {};
++
++    fork
++      // first start, then every cycle up to the later possible end of the second run
++      begin
++        wait_cycles = 0;
++        ready = 3'b111;
++        while (ready === 3'b111 && wait_cycles < LOAD_START_WAIT) begin
++          next_cycle();
++          ready = {fetch0_ready, fetch1_ready, fill_ready};
++          wait_cycles++;
++        end
++        if (ready === 3'b111) begin
++          fail("no MBIST run started after MBIST_CTRL went from 0 to 1");
++          $finish;
++        end
++        if (ready !== 3'b000) fail($sformatf("ready is %b at the MBIST start, expected all three low", ready));
++        first_start = cycle - 1;
++        first_end = first_start + MBIST_END_FLUSH;
++        last_cycle = first_end + offset + 1 + MBIST_END_FLUSH + 1;
++        load_cycle = first_end + offset - START_EDGE;
++
++        forever begin
++          ready = {fetch0_ready, fetch1_ready, fill_ready};
++          if (ready !== 3'b000 && ready !== 3'b111) fail($sformatf("ready is %b, expected all three equal", ready));
++          if (ready === 3'b111 && ready_cycle == 0) ready_cycle = cycle;
++          if (flush_valid) begin
++            flushes.push_back(cycle);
++            if (!flush_snoop || flush_id != 0) fail("the MBIST end flush lacks flush_snoop");
++          end
++          if (cycle == last_cycle) break;
++          next_cycle();
++        end
++      end
++
++      // run bit rise, fall, and the rise that restarts the run
++      begin
++        tap_set_run(1'b1, 1'b0);
++        wait (load_cycle != 0);
++        tap_set_run(1'b0, 1'b1);
++        tap_dr_load_in_cycle(1'b1, load_cycle);
++
++        // fault for the second run only
++        wait (cycle > load_cycle + START_EDGE + 1);
++        sram_fault(1'b1);
++      end
++    join
++
++    // The second start follows the third clk edge after the load, or one more when the first synchronizer stage
++    // misses the change. A start in the cycle of F lets the first run end there.
++    seen = $sformatf("flushes at%s, ready from %s", flush_list(flushes, first_end),
++                     ready_cycle == 0 ? "never" : from_end(ready_cycle, first_end));
++    restart = 0;
++    for (int late = 0; late <= 1; late++) begin
++      start = load_cycle + START_EDGE + late;
++      expected_flushes = {start + MBIST_END_FLUSH};
++      if (start >= first_end) expected_flushes.push_front(first_end);
++      expected[late] = $sformatf("flushes at%s, ready from %s", flush_list(expected_flushes, first_end),
++                                 from_end(start + MBIST_END_FLUSH + 1, first_end));
++      if (seen == expected[late] && restart == 0) restart = start;
++    end
++
++    tap_mbist_status(done, fail_bits);
++    if (restart == 0) begin
++      fail($sformatf("MBIST run bit loaded again in cycle %s with s = %0d and F = %0d: %s; expected %s, or %s",
++                     from_end(load_cycle, first_end), first_start, first_end, seen, expected[0], expected[1]));
++    end
++    if (done !== 1'b1 || fail_bits !== FAULT_FAIL) begin
++      fail($sformatf("MBIST_STATUS after the run bit loaded again in cycle %s read done %b fail %b, expected done 1 with fail %b",
++                     from_end(load_cycle, first_end), done, fail_bits, FAULT_FAIL));
++    end
++    if (restart != 0) begin
++      $display("MBIST restart at t-F = %0d: s = %0d, F = %0d, run bit loaded in %s, t = %s; %s; MBIST_STATUS done %b fail %b",
++               restart - first_end, first_start, first_end, from_end(load_cycle, first_end), from_end(restart, first_end), seen,
++               done, fail_bits);
++    end
++    sram_fault(1'b0);
++  endtask
++
    task automatic tap_script();
      logic out_bit;
      trst_n = 1'b0;
-@@ -1022,6 +1419,8 @@
+@@ -1022,6 +1571,9 @@
      trst_edges = 0;
      tms = 1'b1;
      tdi = 1'b0;
 +    tck_hold = 1'b0;
++    tck_manual = 1'b0;
 +    clk_hold = 1'b0;
      probe_cycle = -1;
      cycle = -1;
      row_now = 0;
-@@ -1078,6 +1477,16 @@
+@@ -1078,6 +1630,19 @@
      started = 1'b1;
      wait (rows_done === 1'b1 && tap_done === 1'b1);
  
 +    // DIRECTED TAP CASES
 +    if (test == "mbist") begin
 +      mbist_start_stopped_tck();
++      foreach (RESTART_OFFSETS[i]) begin
++        mbist_restart_before_end(RESTART_OFFSETS[i]);
++      end
 +    end
 +    if (test == "reset") begin
 +      mbist_status_across_reset();
