@@ -354,8 +354,10 @@ Reset
 * Reset clears every valid bit, pseudo-LRU bit and filter entry, sets the
   configuration to its reset values, empties every buffer and aborts an MBIST
   run. The test access port is not reset and keeps its state.
-* Reset clears MBIST done, and the synchronized done that the test access
-  port sees falls within two rising edges of ``tck``. The fail bits that
+* Reset clears MBIST done at the first rising edge of ``clk`` while
+  ``rst_n`` is low, or at the first after it rises if ``clk`` is stopped,
+  and the synchronized done that the test access port sees falls within two
+  rising edges of ``tck`` after that. The fail bits that
   MBIST_STATUS reads are not reset and keep the values of the last run that
   ended (see MBIST).
 
@@ -403,7 +405,7 @@ A run is treated as a reset of the cache logic:
 Done stays high until the next start or core reset. It crosses to ``tck``
 through a two-flop synchronizer, and the fail bits are read only while the
 synchronized done is high. The fail bits that the test access port reads are
-a copy of the banks' fail bits, taken in the cycle in which a run ends. Core
+a copy of the banks' fail bits, taken at the edge at which done rises. Core
 resets and starts leave the copy as it is, so it never changes while the
 synchronized done can still be high, and it changes again only when the next
 run ends. A status capture in the two ``tck`` periods after a core reset or a

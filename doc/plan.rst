@@ -252,7 +252,7 @@ The only crossings between ``clk`` and ``tck`` are the MBIST run level
 (tck to clk, launched at the falling edge of ``tck`` in Update-DR) and the
 MBIST done level (clk to tck), each through a two-flop synchronizer, and the
 fail bits. The fail bits that reach ``tck`` come from a register at the top
-that loads in the cycle after done rises and that neither a core reset nor a
+that loads at the edge where done rises and that neither a core reset nor a
 start changes. They are read only while the synchronized done is high, which
 is two ``tck`` periods after they settle at the earliest, so they never change
 while ``tck`` can see done high.
@@ -746,7 +746,7 @@ Release 1.3 mends two faults in the MBIST path of the test access port.
   done stays high for up to two ``tck`` periods. A capture in that window
   read done 1 with a failing bank shown passing. The TAP now reads eight
   registers at the top (``u_mbist_control``) that load from the banks' bits
-  in the cycle after done rises and have no reset, so neither a core reset
+  at the edge where done rises and have no reset, so neither a core reset
   nor a start changes them. They settle two ``tck`` periods before the TAP
   can first capture them with done high.
 * The banks see a start three ``clk`` edges after the control and leave a

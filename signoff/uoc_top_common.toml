@@ -124,4 +124,4 @@ reason = "MBIST done from clk into tck"
 scheme = "qualified"
 from = ["u_mbist_control.fail*"]
 to = ["u_tap.dr_shift_q*"]
-reason = "the fail bits come from a register that loads only in the cycle after done rises, two tck periods before the TAP can first capture them with the synchronized done high, and that neither a core reset nor a start changes; the TAP captures them only while the synchronized done is high"
+reason = "the fail bits come from a register that loads only at the clk edge where done rises, two tck periods before the TAP can first capture them with the synchronized done high, and that neither a core reset nor a start changes; the TAP captures them only while the synchronized done is high"

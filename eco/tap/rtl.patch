@@ -62,7 +62,7 @@ diff -ru a/rtl/uoc_top_mbist_control.sv b/rtl/uoc_top_mbist_control.sv
  
    // Cache hold
    output logic busy,
-@@ -42,24 +44,43 @@
+@@ -42,24 +44,46 @@
    end
  
    // END OF RUN
@@ -71,10 +71,13 @@ diff -ru a/rtl/uoc_top_mbist_control.sv b/rtl/uoc_top_mbist_control.sv
 +  // edges after this unit's, so their done is ignored at those edges. It would
 +  // otherwise end a run that has just started again, or end a run after a core
 +  // reset too short for the banks to see before this unit left it.
++  logic done_next;
    logic done_q;
    logic done_previous_q;
    logic end_q;
 +  logic [1:0] done_mask_q;
++
++  assign done_next = &bank_done & !start_q & !done_mask_q[0];
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -84,7 +87,7 @@ diff -ru a/rtl/uoc_top_mbist_control.sv b/rtl/uoc_top_mbist_control.sv
 +      done_mask_q <= '1;
      end else begin
 -      done_q <= &bank_done;
-+      done_q <= &bank_done & !start_q & !done_mask_q[0];
++      done_q <= done_next;
        done_previous_q <= done_q;
        end_q <= run_end;
 +      done_mask_q <= start_q ? '1 : done_mask_q >> 1;
@@ -96,20 +99,20 @@ diff -ru a/rtl/uoc_top_mbist_control.sv b/rtl/uoc_top_mbist_control.sv
 +
 +  // FAIL BITS FOR THE TAP
 +  // The TAP reads these in tck without a synchronizer, qualified by the
-+  // synchronized done. They load only at the end of a run and have no reset,
-+  // so a core reset or a start, which clear the banks' own bits while tck can
-+  // still see done high, leaves them as the run ended.
++  // synchronized done. They load at the edge where done rises and have no
++  // reset, so a core reset or a start, which clear the banks' own bits while
++  // tck can still see done high, leaves them as the run ended.
 +  logic [BANKS-1:0] fail_q;
 +
 +  always_ff @(posedge clk) begin
-+    if (run_end) begin
++    if (rst_n && done_next && !done_q) begin
 +      fail_q <= bank_fail;
 +    end
 +  end
  
    // CACHE HOLD
    // The hold lasts to the cycle of the end-of-run flush.
-@@ -79,5 +100,6 @@
+@@ -79,5 +103,6 @@
    assign start = start_q;
    assign busy = busy_q;
    assign done = done_q;
