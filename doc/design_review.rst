@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it and
 who worked from the requirements and the plan alone. A second review of the
 plan followed and raised five more cases (S1 to S5), and the spine's change
 five more (S6 to S10). The top's new grid, clock taps and global-route model
-(run top-15) were reviewed the same way (T1 to T5). Each row gives the case
+(run top-15) were reviewed the same way (T1 to T5), and so were release
+1.2's bank disable (D1 to D8) and release 1.3's test access port fixes (V1
+to V3, W1 and W2). Each row gives the case
 that broke the plan, its severity, the fix now in the specification, and the
 test or run that covers it. No requirement was eased.
 
@@ -365,3 +367,82 @@ runs. Those cases work as specified. The faults found are below.
        source is not expected to send such fills. The integration notes
        state it.
      - none needed
+
+Review of the test access port fixes
+------------------------------------
+
+Release 1.3 moves the TAP's update stages to the falling edge of ``tck`` and
+gives the TAP a copy of the fail bits that no core reset or start clears
+(plan, Release 1.3). The change went to a reviewer with the requirements,
+the specification, the plan and the patch, who worked core resets of every
+phase around the end of a run, starts while done is high, restarts during a
+run, ``trst_n`` alone, Test-Logic-Reset through ``tms``, ``tck`` stopped in
+both update states, the state at power-up, scan shift and the crossing
+constraints, in simulation of the RTL and of the synthesized netlist. The
+RTL that came out of that review went to a second reviewer, who worked
+resets of every length and phase around a run's end, a start and the new
+mask window, with ``clk`` running and stopped, and restarts from six cycles
+before to three after the end flush. The faults found are below. The other
+cases work as specified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - After a run that found bank 5 failing, a core reset with no rising
+       ``clk`` edge while ``rst_n`` is low (``clk`` stopped, or a pulse
+       shorter than a period). The control leaves reset two edges before the
+       banks and takes their old done as the end of a run: the copy loads the
+       banks' cleared bits while ``tck`` still sees done high (done 1, fail
+       00000000), and an end flush follows the reset flush.
+     - serious
+     - The control ignores the banks' done for two edges after its own
+       reset.
+     - bench test=reset (a reset with ``clk`` stopped and a 0.5 ns reset)
+   * - V2
+     - A run restarted so that the new start falls one to four cycles before
+       the first run's end flush. The first run's done ends the new run's
+       hold, so ready rises while the banks still test. With the first form
+       of the V1 fix (an end only while the cache is held) the new run's
+       fail bits were never copied either.
+     - serious
+     - The control ignores the banks' done at a start and at the two edges
+       after it, and a cycle with a start is never a run's end.
+     - bench test=mbist (restarts 4, 2 and 1 cycles before the end flush);
+       a sweep from 40 cycles before to 10 after the end flush
+   * - W1
+     - A core reset falling in the cycle after done rises, with ``clk``
+       stopped for 700 ns. The copy loaded one edge after done rose, so
+       ``tck`` saw done high with the previous run's bits (done 1, fail
+       00000000 after a run that found bank 5), and the copy changed at the
+       first ``clk`` edge after the stop.
+     - serious
+     - The copy loads at the edge at which done rises.
+     - bench test=reset (status reads through a reset with ``clk`` stopped
+       at the edge at which done rises)
+   * - W2
+     - A core reset with ``clk`` stopped: done is cleared by a synchronous
+       reset, so ``tck`` sees done high until ``clk`` runs again, against the
+       first text of the Reset section (done falls within two ``tck`` edges).
+       The fail bits read stay right.
+     - minor
+     - The specification counts the two ``tck`` edges from the first
+       ``clk`` edge of the reset, or the first after ``rst_n`` rises when
+       ``clk`` is stopped.
+     - bench test=reset (done 0 or the last run's bits in every read)
+   * - V3
+     - The specification places a run's start at the third or fourth
+       ``clk`` edge after the falling ``tck`` edge. The crossing is bounded
+       to 1.111 ns without clock latency, so a ``tck`` tree slower than the
+       ``clk`` tree at the synchronizer by more than the bound's slack would
+       add a cycle that the text does not allow.
+     - minor
+     - None in the RTL. The routed timing of the release gives both
+       insertion delays and the run bit's path (runs/top-36.rst).
+     - run top-36

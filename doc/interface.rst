@@ -404,13 +404,16 @@ A run is treated as a reset of the cache logic:
 
 Done stays high until the next start or core reset. It crosses to ``tck``
 through a two-flop synchronizer, and the fail bits are read only while the
-synchronized done is high. The fail bits that the test access port reads are
-a copy of the banks' fail bits, taken at the edge at which done rises. Core
-resets and starts leave the copy as it is, so it never changes while the
-synchronized done can still be high, and it changes again only when the next
-run ends. A status capture in the two ``tck`` periods after a core reset or a
-start therefore reads done 0, or done 1 with the fail bits of the last run.
-Before the first run the copy is undefined and reads as 0, since done is low.
+synchronized done is high. Done rises one cycle before the end flush, and a
+run has ended once its done has risen, even if a core reset then takes its
+end flush. The fail bits that the test access port reads are a copy of the
+banks' fail bits, taken at the edge at which done rises. Core resets and
+starts leave the copy as it is, so it never changes while the synchronized
+done can still be high, and it changes again only when the next run ends. A
+status capture after a core reset or a start therefore reads done 1 with the
+fail bits of the last run that ended while the synchronized done is still
+high, and done 0 after it falls. Before the first run the copy is undefined
+and reads as 0, since done is low.
 
 March C- with background 0: up (w0); up (r0, w1); up (r1, w0); down (r0, w1);
 down (r1, w0); up (r0). Each read is compared with the expected word.

@@ -41,7 +41,7 @@
      end
    end
  
-@@ -901,6 +912,544 @@
+@@ -901,6 +912,793 @@
      tap_resync();
    endtask
  
@@ -583,10 +583,259 @@
 +    sram_fault(1'b0);
 +  endtask
 +
++  // MBIST STATUS ACROSS A RESET AT THE DONE EDGE
++  localparam real DONE_RESET_DELAY_NS = 0.3;    // rising clk edge to rst_n falling
++  localparam real DONE_RESET_NS = 600.0;        // rst_n low, with clk stopped low
++  localparam real CLK_RESTART_NS = 100.0;       // rst_n rising to clk running again
++  localparam int DONE_EDGE_BEFORE_FLUSH = 2;    // done rises at edge F-2 of a run whose end flush is in cycle F
++  localparam int CAPTURE_PERIODS = 3;           // tck periods from Run-Test/Idle to the Capture-DR edge
++  localparam int READ_PERIODS = 14;             // tck periods of one status read, Run-Test/Idle to Run-Test/Idle
++  localparam int READS_BEFORE_RESTART = 2;
++  localparam int STATUS_READS = 5;
++
++  // one MBIST_STATUS read from Run-Test/Idle, with the time of its Capture-DR edge
++  task automatic tap_status_capture(output logic [8:0] status, output realtime capture_time);
++    logic out_bit;
++    tap_step(1'b1, 1'b0, out_bit);
++    tap_step(1'b0, 1'b0, out_bit);
++    tap_step(1'b0, 1'b0, out_bit);
++    capture_time = $realtime;
++    for (int i = 0; i < STATUS_LENGTH; i++) begin
++      tap_step(i == STATUS_LENGTH - 1, 1'b0, out_bit);
++      status[i] = out_bit;
++    end
++    tap_step(1'b1, 1'b0, out_bit);
++    tap_step(1'b0, 1'b0, out_bit);
++  endtask
++
++  // cycles up to ready falling, which marks the cycle after the start
++  task automatic wait_mbist_start(output int start);
++    logic [2:0] ready;
++    ready = 3'b111;
++    for (int wait_cycles = 0; ready === 3'b111; wait_cycles++) begin
++      if (wait_cycles == LOAD_START_WAIT) begin
++        fail("no MBIST run started after MBIST_CTRL went from 0 to 1");
++        $finish;
++      end
++      next_cycle();
++      ready = {fetch0_ready, fetch1_ready, fill_ready};
++    end
++    if (ready !== 3'b000) fail($sformatf("ready is %b at the MBIST start, expected all three low", ready));
++    start = cycle - 1;
++  endtask
++
++  // A clean run leaves done 1 with no bank failing. The next run finds bank 5, and rst_n falls 0.3 ns after the
++  // edge at which its done rises, with clk stopped until 100 ns after rst_n rises. The TAP keeps reading
++  // MBIST_STATUS throughout, and each read must show done 0 or the second run's fail bits.
++  task automatic mbist_status_reset_at_done();
++    logic out_bit;
++    logic done;
++    logic done_seen;
++    logic [7:0] fail_bits;
++    logic [7:0] done_fail;
++    logic [2:0] ready;
++    logic [8:0] statuses [STATUS_READS];
++    stim_t lookups;
++    dec_expect_t response;
++    int start;
++    int end_flush;
++    int flush_cycle;
++    int stop_reads;
++    realtime capture_times [STATUS_READS];
++    realtime done_edge_time;
++    realtime restart_bound;
++    realtime lead_ns;
++    realtime fall_time;
++    realtime rise_time;
++    realtime first_edge_time;
++    string summary;
++
++    // clean run, with its end flush timed from the start
++    drive_idle();
++    tap_set_run(1'b0, 1'b1);
++    fork
++      begin
++        wait_mbist_start(start);
++        flush_cycle = 0;
++        for (int wait_cycles = 0; !(fetch0_ready && fetch1_ready && fill_ready); wait_cycles++) begin
++          if (wait_cycles == MBIST_END_FLUSH) begin
++            fail($sformatf("ready did not rise within %0d cycles of the MBIST start", MBIST_END_FLUSH));
++            break;
++          end
++          next_cycle();
++          if (flush_valid) flush_cycle = cycle;
++        end
++        if (flush_cycle != start + MBIST_END_FLUSH) begin
++          fail($sformatf("the clean MBIST run flushed in cycle s+%0d, expected s+%0d", flush_cycle - start, MBIST_END_FLUSH));
++        end
++      end
++      tap_set_run(1'b1, 1'b0);
++    join
++
++    tap_mbist_status(done, fail_bits);
++    if (done !== 1'b1 || fail_bits !== 8'h00) begin
++      fail($sformatf("MBIST_STATUS after the clean run read done %b fail %b, expected done 1 with fail 00000000", done, fail_bits));
++    end
++
++    // second run with the stuck-at bit in bank 5
++    sram_fault(1'b1);
++    tap_set_run(1'b0, 1'b1);
++    done_edge_time = 0.0;
++
++    fork
++      // start, done edge, reset with clk stopped, release
++      begin
++        wait_mbist_start(start);
++        end_flush = start + MBIST_END_FLUSH;
++        done_edge_time = clk_rise_time + (MBIST_END_FLUSH - DONE_EDGE_BEFORE_FLUSH) * period_ns;
++
++        while (cycle < end_flush - DONE_EDGE_BEFORE_FLUSH) begin
++          next_cycle();
++          check_mbist_window();
++          if (flush_valid) fail($sformatf("flush_valid is high in cycle F-%0d of the MBIST run", end_flush - cycle));
++        end
++
++        // reset in cycle F-1, after the edge at which done rises
++        @(posedge clk);
++        cycle++;
++        if ($realtime > done_edge_time + 0.001 || $realtime < done_edge_time - 0.001) begin
++          fail($sformatf("clk edge F-2 came at %.3f ns, expected %.3f ns", $realtime, done_edge_time));
++        end
++        #(DONE_RESET_DELAY_NS);
++        rst_n = 1'b0;
++        clk_hold = 1'b1;
++        fall_time = $realtime;
++        #(DONE_RESET_NS / 2.0);
++        if (fetch0_ready || fetch1_ready || fill_ready || flush_valid || dec0_valid || dec1_valid) begin
++          fail("ready, flush_valid or dec_valid is high while rst_n is low with clk stopped");
++        end
++        #(DONE_RESET_NS / 2.0);
++        rst_n = 1'b1;
++        rise_time = $realtime;
++        #(CLK_RESTART_NS);
++        if (fetch0_ready || fetch1_ready || fill_ready || flush_valid || dec0_valid || dec1_valid) begin
++          fail("ready, flush_valid or dec_valid is high after rst_n rose, with clk still stopped");
++        end
++        if (clk_rise_time > fall_time) begin
++          fail($sformatf("clk rose at %.3f ns while it was meant to be stopped", clk_rise_time));
++        end
++        clk_hold = 1'b0;
++
++        // e1 and e2, then the reset flush
++        next_cycle();
++        first_edge_time = $realtime - period_ns * 0.8;
++        if (fetch0_ready || fetch1_ready || fill_ready || flush_valid) fail("ready or flush_valid is high between e1 and e2");
++        next_cycle();
++        if (!flush_valid || !flush_snoop || flush_id != 0) fail("no flush with flush_snoop in the first cycle after reset");
++        if (fetch0_ready || fetch1_ready || fill_ready) fail("ready is high in the first cycle after reset");
++
++        // lookups in the first ready cycle, and no end flush from the second run
++        lookups = '0;
++        lookups.rst_n = 1'b1;
++        lookups.redirect = 1'b1;
++        lookups.fetch0_valid = 1'b1;
++        lookups.fetch0_addr = 48'h0000_0000_0040;
++        lookups.fetch1_valid = 1'b1;
++        lookups.fetch1_addr = 48'h0000_0000_1080;
++        response = '0;
++        for (int offset = 1; offset <= RELEASE_CYCLES; offset++) begin
++          @(posedge clk);
++          cycle++;
++          #(period_ns * 0.1);
++          if (offset == 1) begin
++            drive(lookups);
++          end else begin
++            drive_idle();
++          end
++          #(period_ns * 0.7);
++
++          ready = {fetch0_ready, fetch1_ready, fill_ready};
++          if (ready !== 3'b111) begin
++            fail($sformatf("ready is %b %0d cycles after the first cycle after reset, expected 111", ready, offset));
++          end
++          if (flush_valid) begin
++            fail($sformatf("flush_valid is high %0d cycles after the reset flush, expected the reset flush alone", offset));
++          end
++          response.valid = offset == RESPONSE_CYCLES + 1;
++          check_dec(0, dec0_valid, dec0_hit, dec0_count, dec0_ops, response, 1'b0);
++          check_dec(1, dec1_valid, dec1_hit, dec1_count, dec1_ops, response, 1'b0);
++        end
++      end
++
++      // status reads before, during and after the stop
++      begin
++        tap_set_run(1'b1, 1'b0);
++        tap_ir(4'b0101);
++        wait (done_edge_time > 0.0);
++
++        // The third read captures at the first rising tck edge after clk runs again, so the second captures in
++        // the stop with the synchronized done already high, and the first in the run.
++        restart_bound = done_edge_time + DONE_RESET_DELAY_NS + DONE_RESET_NS + CLK_RESTART_NS + period_ns;
++        lead_ns = (CAPTURE_PERIODS + READS_BEFORE_RESTART * READ_PERIODS) * TCK_PERIOD_NS;
++        do begin
++          tap_step(1'b0, 1'b0, out_bit);
++        end while ($realtime + lead_ns <= restart_bound);
++        if ($realtime + lead_ns > restart_bound + TCK_PERIOD_NS) begin
++          fail("the TAP reached Run-Test/Idle too late to place its reads around the clk stop");
++        end
++
++        for (int i = 0; i < STATUS_READS; i++) begin
++          tap_status_capture(statuses[i], capture_times[i]);
++        end
++      end
++    join
++
++    // every read against the second run's fail bits
++    done_seen = 1'b0;
++    done_fail = 8'h00;
++    stop_reads = 0;
++    for (int i = 0; i < STATUS_READS; i++) begin
++      done = statuses[i][0];
++      fail_bits = statuses[i][8:1];
++      summary = $sformatf("MBIST_STATUS captured %.1f ns after the done edge (rst_n low from %.1f to %.1f ns, e1 at %.1f ns)",
++                          capture_times[i] - done_edge_time, fall_time - done_edge_time, rise_time - done_edge_time,
++                          first_edge_time - done_edge_time);
++      if (done === 1'b1 && fail_bits === FAULT_FAIL) begin
++        $display("%s: done 1 with fail %b, the last run's", summary, fail_bits);
++      end else if (done === 1'b0 && fail_bits === 8'h00) begin
++        $display("%s: done 0", summary);
++      end else begin
++        fail($sformatf("%s read done %b fail %b, expected done 1 with fail %b, or done 0 with fail 00000000", summary, done,
++                       fail_bits, FAULT_FAIL));
++      end
++
++      // the copy holds while done reads 1
++      if (done === 1'b1 && done_seen && fail_bits !== done_fail) begin
++        fail($sformatf("%s: fail bits %b after %b in the read before, with done 1 in both", summary, fail_bits, done_fail));
++      end
++      done_seen = done === 1'b1;
++      done_fail = fail_bits;
++
++      // done high through the stop, cleared after it
++      if (done === 1'b1 && capture_times[i] > done_edge_time + 2.0 * TCK_PERIOD_NS && capture_times[i] < first_edge_time) begin
++        stop_reads++;
++      end
++      if (capture_times[i] > first_edge_time + 2.0 * TCK_PERIOD_NS && done !== 1'b0) begin
++        fail($sformatf("%s read done %b, expected 0 two tck periods after e1", summary, done));
++      end
++    end
++    if (stop_reads == 0) begin
++      fail("no MBIST_STATUS capture in the clk stop read done 1, so the reset did not follow the done edge");
++    end
++
++    // no run started
++    tap_mbist_status(done, fail_bits);
++    if (done !== 1'b0 || fail_bits !== 8'h00) begin
++      fail($sformatf("MBIST_STATUS after the reset at the done edge read done %b fail %b, expected done 0 with fail 00000000", done,
++                     fail_bits));
++    end
++    sram_fault(1'b0);
++  endtask
++
    task automatic tap_script();
      logic out_bit;
      trst_n = 1'b0;
-@@ -1022,6 +1571,9 @@
+@@ -1022,6 +1820,9 @@
      trst_edges = 0;
      tms = 1'b1;
      tdi = 1'b0;
@@ -596,7 +845,7 @@
      probe_cycle = -1;
      cycle = -1;
      row_now = 0;
-@@ -1078,6 +1630,19 @@
+@@ -1078,6 +1879,20 @@
      started = 1'b1;
      wait (rows_done === 1'b1 && tap_done === 1'b1);
  
@@ -611,6 +860,7 @@
 +      mbist_status_across_reset();
 +      mbist_status_across_reset_without_edge(1'b1);
 +      mbist_status_across_reset_without_edge(1'b0);
++      mbist_status_reset_at_done();
 +    end
 +
      if (test == "fetch") begin
