@@ -438,11 +438,14 @@ cases work as specified.
      - bench test=reset (done 0 or the last run's bits in every read)
    * - V3
      - The specification places a run's start at the third or fourth
-       ``clk`` edge after the falling ``tck`` edge. The crossing is bounded
-       to 1.111 ns without clock latency, so a ``tck`` tree slower than the
-       ``clk`` tree at the synchronizer by more than the bound's slack would
-       add a cycle that the text does not allow.
+       ``clk`` edge after the falling ``tck`` edge at the ports. The
+       crossing is bounded without clock latency, so the two trees' insertion
+       delays move that count. In run top-36's clock tree at SS the run bit
+       reaches the synchronizer 166 ps after the ``tck`` edge and ``clk``
+       419 ps after its edge, so a ``clk`` edge up to about 0.25 ns ahead of
+       the ``tck`` edge takes the change and the run starts a cycle early.
      - minor
-     - None in the RTL. The routed timing of the release gives both
-       insertion delays and the run bit's path (runs/top-36.rst).
-     - run top-36
+     - The specification allows the earlier start and gives the window.
+       The RTL is unchanged.
+     - not tested: the bench runs the RTL without delays; figures from run
+       top-36's clock tree with placement parasitics

@@ -770,3 +770,8 @@ off. The bank's RTL is not patched, so its flow and layout are release
 1.1's. Release 1.2's ECO stage (flow/uoc_top/eco_bank_disable.tcl), its
 targets in mk/uoc_top_eco.mk and its configuration (signoff/uoc_top_eco.toml)
 stay in the tree, outside the build and CI. They run at commit b3a38d3.
+
+Without the ECO, ``make signoff`` is release 1.1's target again, about
+5 h by run top-32's figures. In run top-36 the bank's flow took 43 minutes
+and the top's flow reached the end of its global routing stage 2 h 11 min
+after its synthesis began, 1 h 46 min of it the global routing stage.
