@@ -34,3 +34,4 @@ top-32,2026-12-23,sign-off,0.0200,0,0.0041,0,0,3714.3,23977,"release 1.1: one ma
 top-33,2026-12-23,final,,,,0,0,3714.3,23977,"second build of commit 18cd173: finished from its saved global routing database by make top-eco (67 min); every result the same as top-32's by scripts/compare_builds.py (final 6_final.odb 29e1f7f8 byte for byte, SPEF and GDS but for their dates); slew ECO router again 347 end-of-round markers"
 top-34,2026-12-23,partial sign-off,0.0202,0,0.0111,0,,3720.1,24034,"trial: slew ECO with a 15 ps hold margin on top-33's routed database (57 hold buffers); sign-off placement, routing, LVS, parasitics, corners, slack, clocks and electrical pass; hold at FF +11.1 ps (was +4.1), flat hold out of the banks +23.6 ps (was +5.9), flat worst hold +6.5 ps inside the banks; ECO router's report 510 markers; DRC, IR and release run not run; not adopted in release 1.1"
 top-35,2026-12-23,sign-off,0.0195,0,0.0033,0,0,3724.8,24067,"release 1.2: bank disable as an ECO on top-32's final database (make top-bank-disable, 46 min); 90 cells added (45 repeaters, 4 hold buffers), none moved, 197 nets routed again, router report 0 markers, release 1.1's slew ECO and Vt swap found nothing; SIGNOFF PASS uoc_top_eco (frozen, equiv, goals); own checks pass; flat setup +12.3, hold +6.0 ps FF; IR 1.138% VDD / 0.964% VSS; stage repeated byte for byte in top-33's folder; earlier trials failed on slew (SDFHx1 driving 480 um), a cell and net of one name, and nets without route guides"
+top-36,2026-12-24,sign-off,0.0154,0,-0.0005,0,0,3758.2,,"release 1.3 (TAP update edge, fail-bit copy, done mask) as a new run of the top from the patched copy, commit 6d28430; flow 195 min, detailed route 25 min 0 violations; SIGNOFF FAIL: hold -0.5 ps FF on u_crossbar_0.ops_q[40], clk port skew 75.0 ps (limit 55.6) at crossbar registers, 8 slew pins (0.391 ns); flat skew 133.6 ps SS, setup -3.4, hold -4.4 ps; IR, DRC, LVS, equiv, bench, coverage, mutants pass; three earlier top flows stopped by review findings"

@@ -15,58 +15,59 @@ banks face a 57.312 um spine that carries the ports' logic, the crossbar and
 the fill and store broadcasts. M5 and M6 are drawn in the spine and the
 channels, M7 over the banks; the banks show as their abstracts.
 
+## Release 1.3
+
+Release 1.3 mends two faults in the MBIST path of the test access port
+(doc/plan.rst, Release 1.3). The instruction and the MBIST run bit now load
+at the falling edge of `tck` in Update-IR and Update-DR, as IEEE 1149.1 has
+it, so a tester may stop `tck` low there. The fail bits that MBIST_STATUS
+reads now come from a copy at the top that loads when done rises and that
+neither a core reset nor a start clears, so a status read around a core
+reset shows done 0 or the last run's fail bits, never a failing bank as
+passing. Two reviews of the change (doc/design_review.rst, Review of the
+test access port fixes) found three more ways to end a run from the banks'
+old done, after a short core reset, a restart near a run's end and a reset
+with `clk` stopped, and the control now masks the banks' done for those
+edges. The frozen RTL stays as it is: the change is eco/tap/rtl.patch and
+eco/tap/bench.patch, applied by `make eco-source` after release 1.2's
+patches, and the top is built from that copy.
+
+Release 1.3 is a new run of the top rather than a second ECO, since an ECO
+on release 1.2's database would have made `make signoff` a chain of about
+eight hours. `make signoff` now builds the bank and the patched top from a
+clean checkout and signs both off. Release 1.2's ECO stage and its
+configuration (signoff/uoc_top_eco.toml) stay in the tree outside the build
+and CI, and run at commit b3a38d3.
+
+Release 1.3 is not signed off. Run top-36 (runs/top-36.rst) built it from a
+clean clone. The bank (run bank-33) gave SIGNOFF PASS (29 passed), every own
+check of the bank passed, and its figures equal release 1.1's. The top,
+built from commit 6d28430 through its repair after routing, gave SIGNOFF
+FAIL with 26 checks passing (setup +15.4 ps, IR, DRC, LVS, equivalence,
+crossings, bench, coverage and mutants among them) and three failing: hold
+-0.5 ps at FF on one crossbar register, clk port register skew 75.0 ps
+against 55.6 ps at the crossbar's registers, and 8 pins over the 0.32 ns
+slew limit. Flat timing misses the 100 ps skew across the levels (133.6 ps
+at SS) with -3.4 ps of setup and -4.4 ps of hold. Each miss stands in
+signoff/pending with its figure. The crossbar registers' late clock is the
+common cause, and no repair has been tried yet. The last signed-off top is
+release 1.2's (run top-35), which commit b3a38d3 builds, and the figures
+below are release 1.1's and 1.2's.
+
 ## Release 1.2
 
-Release 1.2 adds a bank disable mask to the configuration packet (ops[15:8],
+Release 1.2 added a bank disable mask to the configuration packet (ops[15:8],
 doc/interface.rst, Configuration packets), so that a core whose bank fails
-MBIST in production test can run on the other seven banks. It is built as an
-ECO on release 1.1's final top database, which stays as it is: the RTL,
-bench and model changes are patches in eco/ that `make eco-source` applies
-to a copy, and the layout change is the scripted stage `make
-top-bank-disable` (flow/uoc_top/eco_bank_disable.tcl, doc/plan.rst,
-Release 1.2). The change went through its own design review (doc/design_review.rst,
-Review of the bank disable). Its sign-off configuration is
-signoff/uoc_top_eco.toml, with the specification's limits, a frozen table
-whose start is release 1.1's final database, and the ECO's own targets.
-
-Run top-35 (runs/top-35.rst) applied the ECO in the release build of
-release 1.1, whose final database the stage checks by its digest before it
-starts. It gave SIGNOFF PASS for `uoc_top_eco`
-(30 passed, goals and frozen included), every own check passed on the ECO's
-top, and the stage applied a second time, in the build of run top-33, gave
-the same final database byte for byte (sha1 d02c7463). Release 1.2 is
-signed off on this layout, and `signoff run signoff/uoc_top_eco.toml
---release` gave SIGNOFF PASS on it too (31 passed, record included,
-38 min). `make handoff-eco` wrote its IR maps (doc/images), their sum with
-the bank's, timing excerpts (runs/reports/bank_disable) and views; they
-ran as its separate targets in this build, not as one call.
-
-| target | bound | measured | run |
-|---|---|---|---|
-| ECO sign-off | SIGNOFF PASS | PASS, 30 passed; equivalence with the patched RTL's synthesis proved | top-35, sign-off |
-| cells added, moved | at most 95 and 0 | 90 (8 registers, 24 load cells, 8 AND gates, 1 apply buffer, 45 repeaters, 4 hold buffers) and 0, none removed or resized | top-35, frozen |
-| nets routed again | at most 260 | 197: 114 whose pins changed and 83 neighbours | top-35, frozen |
-| setup at SS, top | at least +15.0 ps | +19.5 ps (release 1.1 +20.0); flat +12.3 ps | top-35, sign-off and flat timing |
-| hold at FF, top | at least 0 | +3.3 ps (release 1.1 +4.1), on release 1.1's worst path; flat +6.0 ps | top-35, sign-off and flat timing |
-| static IR drop, top | within 0.02 points of release 1.1's per rail | VDD 1.138% (1.137%), VSS 0.964% (0.961%); levels added 1.497% and 1.235% | top-35, sign-off, scripts/ir_combined.py |
-| skew across the levels | <= 100 ps | 39.6 ps at SS, 47.9 ps at FF | top-35, flat timing |
-| scan chains | every chain with the new flops | 16 chains, 28,790 flops; chain 3 holds the eight new ones (1,806 flops) | top-35, scripts/scan_shift.sh |
-| four-state reset, Vt mix, floorplan, power ratio | pass | pass on the patched RTL; SLVT 2.05%; 3,506 checks; 3.332 | top-35, own checks |
-| coverage and mutants, patched copy | 90% lines and branches; 26 of 30, 14 of 20 control | 100% and 100%; 29 of 30, 18 of 20 (survivors 5, 95 and 104, as in release 1.1; three more draws put the one mutant in the new logic, which was caught) | top-35, sign-off |
-| bench on the patched copy | 12 runs pass, 8 operations a cycle | pass, 8; config, mbist and random3 fail on release 1.1's RTL | eco/bench.patch |
-| repeat of the stage | same final database | 27 results the same, the ECO's 6_final.odb byte for byte | top-35 against top-33's folder, scripts/compare_builds.py |
-
-How it was run: release 1.1 was built by one `make signoff` of commit
-18cd173 (run top-32, 5 h 8 min), and the ECO's targets (`make eco-source
-eco-synth top-bank-disable`, its sign-off and own checks) then ran in the same
-build folder from this commit. The stage took 46 min, most of it the one
-detailed route (26 min); the sign-off with its DRC takes about 45 min. `make
-signoff` from a clean checkout now runs release 1.1 and then the ECO
-(`make signoff-eco`) in one call, about 6 h 45 min by these figures; that
-whole call has not been run. Release 1.1's configurations still pass on its
-own database from this checkout: `signoff run signoff/uoc_bank.toml` and
-`signoff/uoc_top.toml` both gave SIGNOFF PASS in this build (29 and 30
-passed), with the RTL under the lock.
+MBIST in production test can run on the other seven banks. It was laid out
+as an ECO on release 1.1's final top database (run top-35, runs/top-35.rst,
+doc/plan.rst, Release 1.2): 90 cells added, none moved, 197 nets routed
+again, SIGNOFF PASS for signoff/uoc_top_eco.toml and for its release run,
+every own check passing, and the stage repeating byte for byte in a second
+build. Its RTL and bench patches (eco/rtl.patch, eco/bench.patch) are part
+of every later release's source. Its stage (`make top-bank-disable`,
+flow/uoc_top/eco_bank_disable.tcl), sign-off and hand-off targets start
+from release 1.1's final top, which the build no longer makes, so they run
+at commit b3a38d3 and not from this checkout.
 
 ## Release 1.1
 
@@ -119,8 +120,10 @@ was the first build of release 1.1, made in two calls of the target.
 
 ## Targets and results
 
-Every figure below comes from the release build, run top-32 with its bank
-(run bank-32), unless a row names another run.
+Every figure below comes from release 1.1's build, run top-32 with its bank
+(run bank-32), unless a row names another run. Release 1.2's ECO figures are
+in runs/top-35.rst. Release 1.3's bank (run bank-33) gave the same bank
+figures, and its top's misses are above.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -150,7 +153,7 @@ Every figure below comes from the release build, run top-32 with its bank
 | DRC and LVS, bank | no class beyond a stock block's | clean; the deck ran on 36 of the bank's 96 windows | bank-32, sign-off |
 | DRC and LVS, top | no class beyond a stock block's | clean, no routing marker; the deck ran on 235 of the die's 1,173 windows of 10 um, which is the command's method for a die of this size (36 windows or a fifth, whichever is more); two further draws of 235 windows each (`--seed 13` and `--seed 14`) found no marker outside the stock classes either | top-32, sign-off and two DRC draws (runs/top-33.rst) |
 | coverage | 90% lines and branches | pass | top-32, sign-off |
-| mutants | 26 of 30, 14 of 20 control | pass (survivors 5, 95 and 104, as in run top-30) | top-32, sign-off |
+| mutants | 26 of 30, 14 of 20 control | pass (survivors 5, 95 and 104, as in run top-30); the same on release 1.3's copy | top-32, sign-off; release 1.3 in CI |
 
 Bench figures come from `signoff run signoff/uoc_top.toml --only bench`. Run
 names are the records in `runs/`, and "sign-off" is the whole `signoff run`
@@ -166,17 +169,15 @@ runs/reports.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench on both levels and on release 1.2's patched copy, coverage and mutants of release 1.1 (signoff/uoc_top.toml) and of release 1.2 (signoff/uoc_top_eco.toml), the bank flow to global placement, early constraint checks of both levels, four-state reset simulation and the floorplan check |
+| `make ci` | the test command: bench on both levels (the top's on the patched copy), coverage and mutants of the top (signoff/uoc_top.toml, release 1.3), the bank flow to global placement, early constraint checks of both levels, four-state reset simulation and the floorplan check |
 | `make model` | the Murphi models (outside CI) |
 | `make bank-final`, `make top-final` | the flow of each level to GDS |
 | `make top-eco` | the repair after routing: a slew ECO that routes only the nets it changed, a new extraction, LVT cells swapped to SLVT on the extracted wires, and the final stage again; its results are the top's final ones |
 | `make own-checks-bank`, `make own-checks-top` | scan shift, Vt mix, skew, power ratio and floorplan check of the bank; four-state reset simulation, scan shift, Vt mix, flat timing and floorplan check of the top |
-| `make signoff` | every level to GDS, the sign-off of both and the own checks, from an empty build folder: the bank's flow runs beside the top's synthesis, the bank's sign-off beside the top's flow, and the top's sign-off beside its own checks, then release 1.2's ECO with its sign-off and own checks; logs of the side runs in build/logs |
-| `make all` | `make signoff`, then `make handoff` and `make handoff-eco` on its layouts |
-| `make eco-source`, `make eco-synth` | release 1.2's patches applied to a copy of the RTL, bench and model in build/eco/source, with its test cases; the patched RTL's synthesis |
-| `make top-bank-disable` | release 1.2's ECO stage on release 1.1's final top database, then release 1.1's repair after routing; results in the flow variant bank_disable |
-| `make signoff-eco`, `make own-checks-eco` | the ECO stage, its sign-off (signoff/uoc_top_eco.toml) and its own checks: four-state reset on the patched RTL, scan shift, Vt mix, flat timing and skew, floorplan check and the cache's power ratio |
-| `make handoff-eco RUN=...` | IR maps of the ECO's top, their sum with the bank's, timing excerpts in runs/reports/bank_disable and the views in build/views/bank_disable |
+| `make signoff` | every level to GDS, the sign-off of both and the own checks, from an empty build folder: the bank's flow runs beside the top's synthesis, the bank's sign-off beside the top's flow, and the top's sign-off beside its own checks; logs of the side runs in build/logs |
+| `make all` | `make signoff`, then `make handoff` on its layouts |
+| `make eco-source` | release 1.2's and release 1.3's patches applied to a copy of the RTL, bench and model in build/eco/source, with its test cases; the top is built and tested from this copy |
+| `make eco-synth`, `make top-bank-disable`, `make signoff-eco`, `make own-checks-eco`, `make handoff-eco` | release 1.2's ECO on release 1.1's final top, its sign-off, own checks and hand-off; they run at commit b3a38d3 |
 | `make handoff RUN=...` | power ratios of the bank and the whole cache, IR maps of both levels and their sum, timing excerpts and the hand-off views |
 | `make views` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF per corner and SDC per mode of both levels, into build/views |
 | `make ir-maps-bank IR_RUN=...`, `make ir-maps-top IR_RUN=...`, `make ir-combined IR_RUN=...` | per-rail IR maps from a power and ir run, and each bank's drop added to the top's |
