@@ -447,5 +447,6 @@ cases work as specified.
      - minor
      - The specification allows the earlier start and gives the window.
        The RTL is unchanged.
-     - not tested: the bench runs the RTL without delays; figures from run
-       top-36's clock tree with placement parasitics
+     - not simulated: the bench runs the RTL without delays. The window
+       is measured on the routed top at SS and FF (``make
+       mbist-start-window``, 0.36 ns and 0.23 ns in run top-39)

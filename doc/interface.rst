@@ -384,12 +384,12 @@ the run bit held at 1, and neither does a TAP reset. A rise of the run bit
 starts the run in the cycle after the third rising edge of ``clk`` that
 follows that falling edge of ``tck`` at the ports, or one cycle later when
 the first synchronizer stage misses the change. The ``clk`` tree reaches the
-synchronizer about 0.25 ns later than the run bit does (at SS, in the clock
-tree of run top-36), so a ``clk`` edge up to that much ahead of the falling
-``tck`` edge also counts, and the run then starts one cycle earlier. A rise during a run starts the run
-again, and only the last start has an end flush, 1,608 cycles after it. A
-start in the cycle of a run's end flush or later begins a new run after that
-flush.
+synchronizer later than the run bit does, so a ``clk`` edge up to 0.36 ns
+ahead of the falling ``tck`` edge at the ports can also take the new bit
+(0.23 ns at FF), and the run then starts one cycle earlier. A rise during a
+run starts the run again, and only the last start has an end flush, 1,608
+cycles after it. A start in the cycle of a run's end flush or later begins a
+new run after that flush.
 
 A run is treated as a reset of the cache logic:
 

@@ -232,10 +232,9 @@ about 100 ps late, which put the skew across the levels at 115 ps. With
 repeaters every wire between two trunk buffers is short enough that its layer
 moves its delay by a few picoseconds.
 
-The bank's registers see the clock about 230 ps after its clock pin (its mean
-register arrival at SS, from its own skew report), and the top's crossing
-paths run between the bank's port registers and the top's registers in both
-directions. Every tap is therefore delayed to the latest one
+The bank's skew report gives its mean register arrival at SS as about 230 ps,
+and the top's crossing paths run between the bank's port registers and the
+top's registers in both directions. Every tap is therefore delayed to the latest one
 (flow/uoc_top/cts_repair.tcl): the latest tap's mean register arrival sets
 the target, a bank tap's registers counting the bank's own insertion delay,
 and a delay buffer goes ahead of each tap that lies more than half a buffer
@@ -247,6 +246,12 @@ clock paths, the crossings absorb only about 57 ps of skew at the 57.312 um
 spine, so the target between the bank's port registers and the top's
 registers is 50 ps either way, inside the 100 ps limit across the levels.
 Skew is held to 80 ps inside a bank.
+
+The bank's figure counts the BUFx4 that drives its clock port in its own
+constraints, about 15 ps at SS, and in flat timing its registers see the clock
+about 215 ps after the bank's pin. The routed trunk also comes out faster
+than its placement estimate. The repair after routing therefore adds a delay
+buffer ahead of each bank tap (Repair after routing).
 
 The only crossings between ``clk`` and ``tck`` are the MBIST run level
 (tck to clk, launched at the falling edge of ``tck`` in Update-DR) and the
@@ -499,9 +504,21 @@ Repair after routing
 Slew, capacitance and hold are repaired at global routing, last on the final
 routes, with margins of 30% and 20%. Detailed routing still takes some nets
 longer than their global routes: in run top-18 it left 20 slew misses at the
-crossbar. The routed top is therefore repaired in two steps (``make
+crossbar. The routed top is therefore repaired in three steps (``make
 top-eco``):
 
+- A clock ECO (flow/uoc_top/repair_clock.tcl) reads the final extraction.
+  A clock net whose slew at SS exceeds 150 ps at a load has been detoured by
+  the router: in run top-36 a crossbar branch net at the spine's centre was
+  routed round bank 5 into the centre channel, its 122 registers took the
+  clock 80 ps after their group, and the clk port register skew missed its
+  limit. Its driver is replaced by a buffer at its loads' centre, fed from
+  the net two levels up, so that the detour lies on a single load and costs
+  about the stage that it skips. The same step adds a delay buffer ahead of
+  each bank tap, since the tree balanced the banks against a mean register
+  arrival that counts the BUFx4 at the bank's clock port in the bank's
+  constraints (Clocking). Only the changed nets are routed again, and the
+  database is extracted once more.
 - A slew ECO (flow/uoc_top/repair_slew.tcl) repairs slew and capacitance to
   the limits on the final extraction, and hold to TOP_ECO_HOLD_MARGIN_PS,
   which is 0 in release 1.1. Since
@@ -728,34 +745,25 @@ stage (Release 1.3).
 Release 1.3: test access port
 -----------------------------
 
-Release 1.3 mends two faults in the MBIST path of the test access port.
+Release 1.3 changes the MBIST path of the test access port in three places.
 
-* The instruction register and the MBIST run bit loaded at the rising edge
-  of ``tck`` that leaves Update-IR and Update-DR. IEEE 1149.1 loads them at
-  the falling edge in those states, and a tester may stop ``tck`` low there.
-  With ``tck`` stopped no run started, and with ``tck`` running every run
-  started half a period late. Both registers now load at the falling edge,
-  with the same reset from the TAP's reset synchronizer. Synthesis maps them
-  to DFFASRHQN cells clocked through an inverter on ``tck``, as the ``tdo``
-  register already was, and they stay off the scan chains with the rest of
-  the TAP. The run level now launches at the falling edge, and the
-  crossing's bound, which is set from the ``tck`` clock, covers both edges.
-* The TAP read the banks' fail bits directly, qualified by the synchronized
-  done. A core reset clears those bits about three ``clk`` edges after
-  ``rst_n`` falls and a start clears them at once, while the synchronized
-  done stays high for up to two ``tck`` periods. A capture in that window
-  read done 1 with a failing bank shown passing. The TAP now reads eight
-  registers at the top (``u_mbist_control``) that load from the banks' bits
-  at the edge where done rises and have no reset, so neither a core reset
-  nor a start changes them. They settle two ``tck`` periods before the TAP
-  can first capture them with done high.
+* The instruction register and the MBIST run bit load at the falling edge of
+  ``tck`` in Update-IR and Update-DR, as IEEE 1149.1 has it, so a tester may
+  stop ``tck`` low in those states. Synthesis maps both to DFFASRHQN cells
+  clocked through an inverter on ``tck``, like the ``tdo`` register, with the
+  reset from the TAP's reset synchronizer, and they stay off the scan chains
+  with the rest of the TAP. The run level launches at the falling edge, and
+  the crossing's bound, which is set from the ``tck`` clock, covers both
+  edges.
+* MBIST_STATUS reads eight fail registers at the top (``u_mbist_control``)
+  that load from the banks' sticky fail bits at the edge where done rises.
+  They have no reset, so neither a core reset nor a start changes them, and
+  they settle two ``tck`` periods before the TAP can first capture them with
+  done high.
 * The banks see a start three ``clk`` edges after the control and leave a
-  core reset two edges after it. The control now ignores the banks' done at
-  those edges. Before, a core reset with no ``clk`` edge inside it let done
-  rise again for a cycle from the banks' old done, which loaded the new
-  registers from the banks' cleared bits while ``tck`` still saw done high,
-  and a run restarted in the four cycles before its end flush lost its hold
-  to the old run's end (design review, V1 and V2).
+  core reset two edges after it. A two-bit mask, set at a start and by a core
+  reset, makes the control ignore the banks' done at those edges, so done
+  rises only from the banks' done of the current run.
 
 The frozen RTL, bench and model stay as they are. The change is a second
 set of patches, eco/tap/rtl.patch and eco/tap/bench.patch, which ``make

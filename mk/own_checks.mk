@@ -81,3 +81,18 @@ flat-timing-%:
 	status=$$?; \
 	grep "^flat_timing: " $(FLAT_OUT)/$*.log; \
 	exit $$status
+
+# MBIST START WINDOW
+# How far ahead of the falling tck edge a clk edge can take a new run bit, on
+# the routed top at SS and FF (doc/interface.rst, MBIST). A figure for the
+# specification, not a check.
+WINDOW_NETLIST ?= $(OWN_CHECKS_TOP)/6_final.v
+WINDOW_SPEF ?= $(OWN_CHECKS_TOP)/6_final.spef
+.PHONY: mbist-start-window
+mbist-start-window:
+	@for corner in slow fast; do \
+	  WINDOW_CORNER=$$corner WINDOW_NETLIST=$(WINDOW_NETLIST) WINDOW_SPEF=$(WINDOW_SPEF) \
+	  WINDOW_SDC=constraints/uoc_top_func.sdc \
+	  WINDOW_LIBS="$$(test $$corner = slow && echo '$(FLAT_LIBS_slow)' || echo '$(FLAT_LIBS_fast)') build/uoc_bank/abstract/uoc_bank_$$corner.lib" \
+	  sta -no_init -no_splash -exit scripts/mbist_start_window.tcl || exit 1; \
+	done

@@ -128,6 +128,9 @@ top-eco: top-bank-views | $(TOP_RESULTS)/6_final.spef
 	  rm -rf $(TOP_WORK)/$$folder/asap7/uoc_top/$(TOP_ECO); \
 	  cp -r $(TOP_WORK)/$$folder/asap7/uoc_top/base $(TOP_WORK)/$$folder/asap7/uoc_top/$(TOP_ECO); \
 	done
+	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) NUM_CORES=$(TOP_ROUTE_CORES) RUN_LOG_NAME_STEM=6_0_repair_clock \
+	  run RUN_SCRIPT=flow/uoc_top/repair_clock.tcl
+	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_extract_clock run RUN_SCRIPT=flow/uoc_top/extract.tcl
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) NUM_CORES=$(TOP_ROUTE_CORES) RUN_LOG_NAME_STEM=6_0_repair_slew \
 	  run RUN_SCRIPT=flow/uoc_top/repair_slew.tcl
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO) RUN_LOG_NAME_STEM=6_0_extract run RUN_SCRIPT=flow/uoc_top/extract.tcl

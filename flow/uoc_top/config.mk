@@ -99,6 +99,12 @@ export TOP_LEAF_EARLY_PS = 15
 export TOP_LEAF_REACH_UM = 40
 
 # REPAIR AFTER ROUTING
+# A clock net whose extracted slew at SS exceeds this at a load was detoured
+# by the router, and its driver moves to its loads (repair_clock.tcl).
+export TOP_CLOCK_DETOUR_SLEW_PS = 150
+# Delay buffers added ahead of each bank tap after routing (repair_clock.tcl)
+export TOP_BANK_TAP_DELAY_BUFFERS = 1
+
 # The Vt swap takes every path within this margin at SS. Flat timing of run
 # top-17 read 11.3 ps less slack into bank 4 than the top's view of the bank
 # did, on paths that end inside the bank.

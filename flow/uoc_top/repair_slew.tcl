@@ -43,28 +43,9 @@ if {$use_bank_model} {
   bank_model 1
 }
 
-# Each net's pins and each cell's master, place and status before the repair,
-# so that the nets whose pins change or move are found afterwards.
-proc eco_net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set net_pins [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set net_pins [$net getName] [eco_net_pins $net]
-  }
-}
-set cell_state [dict create]
-foreach inst [$block getInsts] {
-  dict set cell_state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+# Each net's pins and each cell's master, place and status before the repair
+source flow/uoc_top/eco_route.tcl
+eco_snapshot
 
 # REPAIR
 # Fillers make room for the new buffers and come back after legalization.
@@ -133,69 +114,9 @@ if {[llength $hold_buffers]} {
   set_dont_use $hold_buffers
 }
 
-# LEGALIZATION
-# Only new and resized cells may move: every other cell is locked while the
-# legalizer runs and gets its status back afterwards.
-set held [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cell_state $name] && [lindex [dict get $cell_state $name] 0] eq [[$inst getMaster] getName]} {
-    set status [$inst getPlacementStatus]
-    if {$status eq "PLACED"} {
-      dict set held $name $status
-      $inst setPlacementStatus LOCKED
-    }
-  }
-}
-detailed_placement
-dict for {name status} $held {
-  [$block findInst $name] setPlacementStatus $status
-}
-
-# CHANGED NETS
-# A net whose pins changed, or which reaches a new, resized or moved cell,
-# loses its wires and is routed again; every other net keeps its wires.
-set moved {}
-set new_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cell_state $name]} {
-    incr new_cells
-    lappend moved $inst
-  } elseif {[dict get $cell_state $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    lappend moved $inst
-  }
-}
-set changed [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [eco_net_pins $net]} {
-    dict set changed $name $net
-  }
-}
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-set destroyed 0
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "repair_slew: [llength $moved] cells new, resized or moved ($new_cells new), [dict size $changed] nets changed, $destroyed wires removed"
-if {[llength $moved] == 0} {
-  puts "repair_slew: nothing to route"
-}
+# LEGALIZATION AND CHANGED NETS
+eco_legalize
+set moved [eco_remove_changed_wires repair_slew]
 
 # ROUTING
 global_route -end_incremental -verbose
@@ -203,74 +124,9 @@ if {$use_bank_model} {
   bank_model 0
 }
 eco_report "after repair (changed nets on global routes)"
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_repair_slew_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-# The router can stop on a pin of an unchanged cell that finds no access
-# point among the wires kept around it (DRT-1231, run top-29). The wires of
-# every net on that cell and on the cells that touch it are then removed, and
-# the route runs again on the same guides.
-proc access_blocked_nets {pin_name} {
-  set block [ord::get_db_block]
-  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ ""} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "repair_slew: no instance for pin $pin_name"
-  }
-  set box [$inst getBBox]
-  set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
-  set nets [dict create]
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
-        [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net != "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return [dict values $nets]
-}
-
-set route_tries 0
-while {[llength $moved]} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  incr route_tries
-  if {$route_tries > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
-    error $message
-  }
-  set removed 0
-  foreach net [access_blocked_nets $pin_name] {
-    set wire [$net getWire]
-    if {$wire != "NULL"} {
-      odb::dbWire_destroy $wire
-      incr removed
-    }
-  }
-  puts "repair_slew: $pin_name has no access point; $removed wires removed around it, route $route_tries runs again"
-}
-if {![design_is_routed]} {
-  error "repair_slew: the design has unrouted nets"
-}
+eco_detailed_route repair_slew $::env(REPORTS_DIR)/6_0_repair_slew_drc.rpt $moved
 
 # FILL AND SUPPLY
-if {[env_var_exists_and_non_empty FILL_CELLS]} {
-  filler_placement $::env(FILL_CELLS)
-}
-global_connect
-puts "repair_slew: placement violations [check_placement -verbose]"
+eco_fill repair_slew
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
