@@ -115,10 +115,12 @@ $(TOP_RESULTS)/6_final.spef:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-extract
 
 # REPAIR AFTER ROUTING
-# On a copy of the final results (flow variant eco): slew and capacitance
-# repaired on the extracted wires, with only the changed nets routed again
-# (flow/uoc_top/repair_slew.tcl), and the final stage's extraction again
-# (flow/uoc_top/extract.tcl); then LVT cells swapped to SLVT on those wires.
+# On a copy of the final results (flow variant eco): detoured clock nets
+# re-driven and the bank taps delayed (flow/uoc_top/repair_clock.tcl), then
+# slew and capacitance repaired on the extracted wires
+# (flow/uoc_top/repair_slew.tcl), each with only the changed nets routed
+# again and the final stage's extraction after it (flow/uoc_top/extract.tcl);
+# then LVT cells swapped to SLVT on those wires.
 # A swap keeps the cell's footprint and pins, so no wire moves
 # (flow/uoc_top/repair_vt.tcl). The eco results are the top's final ones.
 TOP_ECO = eco
