@@ -779,7 +779,8 @@ off. The bank's RTL is not patched, so its flow and layout are release
 targets in mk/uoc_top_eco.mk and its configuration (signoff/uoc_top_eco.toml)
 stay in the tree, outside the build and CI. They run at commit b3a38d3.
 
-Without the ECO, ``make signoff`` is release 1.1's target again, about
-5 h by run top-32's figures. In run top-36 the bank's flow took 43 minutes
-and the top's flow reached the end of its global routing stage 2 h 11 min
-after its synthesis began, 1 h 46 min of it the global routing stage.
+Without the ECO, ``make signoff`` is release 1.1's target again with one
+more repair step after routing. In run top-40 it built and signed off the
+bank and built the top to its routed database in 3 h 43 min from a clean
+clone. The repair after routing took 61 minutes and the top's sign-off 23
+minutes beside its own checks, so the whole target takes about 5 h 10 min.

@@ -25,19 +25,19 @@ uoc_top,bench_flush_latency_cycles,5
 uoc_top,bench_ops_per_cycle,8
 uoc_top,bench_window_end_ns,2762.28
 uoc_top,bench_window_start_ns,105.878
-uoc_top,cell_area_um2,3758.17
+uoc_top,cell_area_um2,3749.9
 uoc_top,core_area_um2,113728
 uoc_top,die_area_um2,114137
 uoc_top,excepted_endpoints,206
 uoc_top,exceptions,15
-uoc_top,hold_slack_ns,-0.000496
+uoc_top,hold_slack_ns,0.000782
 uoc_top,max_delays_ns,5.111
 uoc_top,period_ns,1.111
-uoc_top,power_mw,270.471
-uoc_top,setup_slack_ns,0.01542
+uoc_top,power_mw,270.333
+uoc_top,setup_slack_ns,0.019205
 uoc_top,synth_cells,10915
 uoc_top,timed_endpoints,25171
-uoc_top,wire_length_um,956699
+uoc_top,wire_length_um,953529
 uoc_top_eco,bench_cycles,2543
 uoc_top_eco,bench_fetch_latency_cycles,6
 uoc_top_eco,bench_fill_rate_per_cycle,1

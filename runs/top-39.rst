@@ -1,5 +1,5 @@
 top-39: the clock ECO with delayed bank taps, signed off on run top-36's route
-=============================================================================
+==============================================================================
 
 Run top-39 is the third trial of the clock ECO on run top-36's routed top
 (flow variant ``clk3`` of ``make top-eco`` in the same build folder, commit

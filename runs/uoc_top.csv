@@ -35,3 +35,7 @@ top-33,2026-12-23,final,,,,0,0,3714.3,23977,"second build of commit 18cd173: fin
 top-34,2026-12-23,partial sign-off,0.0202,0,0.0111,0,,3720.1,24034,"trial: slew ECO with a 15 ps hold margin on top-33's routed database (57 hold buffers); sign-off placement, routing, LVS, parasitics, corners, slack, clocks and electrical pass; hold at FF +11.1 ps (was +4.1), flat hold out of the banks +23.6 ps (was +5.9), flat worst hold +6.5 ps inside the banks; ECO router's report 510 markers; DRC, IR and release run not run; not adopted in release 1.1"
 top-35,2026-12-23,sign-off,0.0195,0,0.0033,0,0,3724.8,24067,"release 1.2: bank disable as an ECO on top-32's final database (make top-bank-disable, 46 min); 90 cells added (45 repeaters, 4 hold buffers), none moved, 197 nets routed again, router report 0 markers, release 1.1's slew ECO and Vt swap found nothing; SIGNOFF PASS uoc_top_eco (frozen, equiv, goals); own checks pass; flat setup +12.3, hold +6.0 ps FF; IR 1.138% VDD / 0.964% VSS; stage repeated byte for byte in top-33's folder; earlier trials failed on slew (SDFHx1 driving 480 um), a cell and net of one name, and nets without route guides"
 top-36,2026-12-24,sign-off,0.0154,0,-0.0005,0,0,3758.2,,"release 1.3 (TAP update edge, fail-bit copy, done mask) as a new run of the top from the patched copy, commit 6d28430; flow 195 min, detailed route 25 min 0 violations; SIGNOFF FAIL: hold -0.5 ps FF on u_crossbar_0.ops_q[40], clk port skew 75.0 ps (limit 55.6) at crossbar registers, 8 slew pins (0.391 ns); flat skew 133.6 ps SS, setup -3.4, hold -4.4 ps; IR, DRC, LVS, equiv, bench, coverage, mutants pass; three earlier top flows stopped by review findings"
+top-37,2026-12-24,clock ECO trial,,,,0,0,,,"trial on top-36's routed top: detoured crossbar clock net's loads over 150 ps split behind a new BUFx24 fed by the old driver; registers 6 ps earlier (638.9 ps mean with derate, was 637.9 to 645 ps), stopped in the slew ECO"
+top-38,2026-12-24,partial sign-off,0.0162,0,0.0006,0,,,,"trial on top-36's routed top: detoured net's driver replaced by a buffer at its loads fed from two levels up; slack, clocks, electrical pass (port skew 29.5 ps); flat skew 83.2 ps SS pass, flat setup into banks -6.0 ps and hold out of banks -0.4 ps FF fail"
+top-39,2026-12-24,sign-off,0.0192,0,0.0008,0,0,3749.9,24420,"trial on top-36's routed top: top-38's step plus one delay buffer ahead of each bank tap; every sign-off check passes but the record of the trial's name; own checks pass; flat skew 59.0/42.0 ps, flat setup +11.0, hold +0.8 ps; IR 1.11%/0.98%; SLVT 1.31%"
+top-40,2026-12-24,sign-off,0.0192,0,0.0008,0,0,3749.9,24420,"release 1.3 from a clean clone: make signoff of commit 331776a to the routed top (3 h 43 min, databases equal to top-36 at every stage compared), stopped as the repair began; top-eco, sign-off and own checks of commit 6741f2b/2ba9361 in the same folder; final database byte-identical to top-39; SIGNOFF PASS uoc_top 29 and uoc_bank 29; own checks pass; flat skew 59.0/42.0 ps; IR 1.11%/0.98%, levels added 1.469%/1.246%; cache power ratio 3.292"

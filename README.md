@@ -10,49 +10,50 @@ fall in different banks. It is built as eight hardened bank partitions
 
 ![Routed top](doc/images/uoc_top_layout.png)
 
-The routed `uoc_top` (509.760 x 223.904 um, run top-32): two rows of four
+The routed `uoc_top` (509.760 x 223.904 um, run top-40): two rows of four
 banks face a 57.312 um spine that carries the ports' logic, the crossbar and
 the fill and store broadcasts. M5 and M6 are drawn in the spine and the
 channels, M7 over the banks; the banks show as their abstracts.
 
 ## Release 1.3
 
-Release 1.3 mends two faults in the MBIST path of the test access port
-(doc/plan.rst, Release 1.3). The instruction and the MBIST run bit now load
-at the falling edge of `tck` in Update-IR and Update-DR, as IEEE 1149.1 has
-it, so a tester may stop `tck` low there. The fail bits that MBIST_STATUS
-reads now come from a copy at the top that loads when done rises and that
-neither a core reset nor a start clears, so a status read around a core
-reset shows done 0 or the last run's fail bits, never a failing bank as
-passing. Two reviews of the change (doc/design_review.rst, Review of the
-test access port fixes) found three more ways to end a run from the banks'
-old done, after a short core reset, a restart near a run's end and a reset
-with `clk` stopped, and the control now masks the banks' done for those
-edges. The frozen RTL stays as it is: the change is eco/tap/rtl.patch and
-eco/tap/bench.patch, applied by `make eco-source` after release 1.2's
-patches, and the top is built from that copy.
+Release 1.3 changes the MBIST path of the test access port (doc/plan.rst,
+Release 1.3). The instruction and the MBIST run bit load at the falling edge
+of `tck` in Update-IR and Update-DR, as IEEE 1149.1 has it, so a tester may
+stop `tck` low there. The fail bits that MBIST_STATUS reads come from
+registers at the top that load when done rises and that neither a core
+reset nor a start clears, so a status read around a core reset shows done 0
+or the last run's fail bits. The MBIST control ignores the banks' done at
+the edges after a start or a core reset at which the banks may still show
+the done of an earlier run. The frozen RTL stays as it is: the change is
+eco/tap/rtl.patch and eco/tap/bench.patch, applied by `make eco-source`
+after release 1.2's patches, and the top is built from that copy.
 
-Release 1.3 is a new run of the top rather than a second ECO, since an ECO
-on release 1.2's database would have made `make signoff` a chain of about
-eight hours. `make signoff` now builds the bank and the patched top from a
-clean checkout and signs both off. Release 1.2's ECO stage and its
-configuration (signoff/uoc_top_eco.toml) stay in the tree outside the build
-and CI, and run at commit b3a38d3.
+Release 1.3 is a new run of the top rather than a second ECO. `make
+signoff` builds the bank and the patched top from a clean checkout and signs
+both off. The top's repair after routing now begins with a clock ECO
+(flow/uoc_top/repair_clock.tcl, doc/plan.rst, Repair after routing), which
+re-drives a clock net that the router detoured and delays the bank taps by
+one buffer. Release 1.2's ECO stage and its configuration
+(signoff/uoc_top_eco.toml) stay in the tree outside the build and CI, and
+run at commit b3a38d3.
 
-Release 1.3 is not signed off. Run top-36 (runs/top-36.rst) built it from a
-clean clone. The bank (run bank-33) gave SIGNOFF PASS (29 passed), every own
-check of the bank passed, and its figures equal release 1.1's. The top,
-built from commit 6d28430 through its repair after routing, gave SIGNOFF
-FAIL with 26 checks passing (setup +15.4 ps, IR, DRC, LVS, equivalence,
-crossings, bench, coverage and mutants among them) and three failing: hold
--0.5 ps at FF on one crossbar register, clk port register skew 75.0 ps
-against 55.6 ps at the crossbar's registers, and 8 pins over the 0.32 ns
-slew limit. Flat timing misses the 100 ps skew across the levels (133.6 ps
-at SS) with -3.4 ps of setup and -4.4 ps of hold. Each miss stands in
-signoff/pending with its figure. The crossbar registers' late clock is the
-common cause, and no repair has been tried yet. The last signed-off top is
-release 1.2's (run top-35), which commit b3a38d3 builds, and the figures
-below are release 1.1's and 1.2's.
+Release 1.3's layout is run top-40 (runs/top-40.rst), built from a clean
+clone with an empty build folder. The bank (run bank-34, the same database
+byte for byte as release 1.1's) and the top both give SIGNOFF PASS, and
+every own check of both levels passes, flat timing across the levels
+included. The rule that one call of `make signoff` makes the signed-off
+layout is not met yet, so that call remains to be run on this commit. The
+build did not run as one call:
+the call of commit 331776a built and signed off the bank and built the top
+to its routed database, and it was stopped as the repair after routing began,
+since that commit's repair has no clock ECO. The top's repair after routing,
+its sign-off and its own checks then ran as separate targets of commit
+6741f2b in the same folder, and the sign-off again at commit 2ba9361, which
+only removes the pending list. The top's final database equals the one that
+the same scripts made on run top-36's routed top (run top-39) byte for
+byte. Release 1.2's top (run top-35, commit b3a38d3) was the last one
+signed off before it.
 
 ## Release 1.2
 
@@ -78,8 +79,8 @@ runs/top-32.rst). It ran in 5 h 8 min and gave SIGNOFF PASS for `uoc_bank`
 every own check inside the target passed: scan shift through every chain of
 both levels, the Vt mix, the skew in a bank and across the levels, flat
 timing in func, shift and bist at SS and FF, the power ratio, the four-state
-reset simulation and the floorplan checks of both levels. The design is
-signed off on this layout. No item is on the pending list (`signoff/pending`).
+reset simulation and the floorplan checks of both levels. Release 1.1 was
+signed off on this layout.
 The RTL is frozen at commit 3799fcf (doc/plan.rst, RTL freeze). `signoff run
 --release` gave SIGNOFF PASS on both levels of this build, and the targets of
 `make handoff` (the rest of `make all`) wrote the pictures, IR maps and
@@ -120,40 +121,40 @@ was the first build of release 1.1, made in two calls of the target.
 
 ## Targets and results
 
-Every figure below comes from release 1.1's build, run top-32 with its bank
-(run bank-32), unless a row names another run. Release 1.2's ECO figures are
-in runs/top-35.rst. Release 1.3's bank (run bank-33) gave the same bank
-figures, and its top's misses are above.
+Every figure below comes from release 1.3's build, run top-40 with its bank
+(run bank-34), unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| whole build and sign-off | one `make signoff` from a clean checkout, aim 5 h | SIGNOFF PASS for both levels and every own check inside the target, in one call of 5 h 8 min, beside a second build until its detailed routing | top-32 |
-| repeat of a build | same databases | bank and top databases byte-identical at every stage, the final ones included; SPEF and GDS the same but for their dates | top-33 against top-32, scripts/compare_builds.py |
-| setup at SS, bank | 1.111 ns, slack >= 0 | +21.4 ps, routed, every mode | bank-32, sign-off |
-| hold at SS and FF, bank | slack >= 0 | +7.4 ps at FF | bank-32, sign-off |
-| setup at SS, top | 1.111 ns, slack >= 0 | +20.0 ps, routed, after the Vt repair; flat +12.3 ps | top-32, sign-off and flat timing |
-| hold at SS and FF, top | slack >= 0 | +4.1 ps at FF; flat +5.9 ps at FF, +24.7 ps at SS | top-32, sign-off and flat timing |
+| whole build and sign-off | one `make signoff` from a clean checkout, aim 5 h | not met as one call: the target built and signed off the bank and built the top to its routed database in 3 h 43 min; the top's repair after routing, sign-off and own checks then ran as separate targets of a later commit in the same folder | top-40 |
+| repeat of a build | same databases | the top's routed database before the repair (5_route.odb) and its final database, netlist and filled database after it byte-identical; the bank's database the same as release 1.1's | top-40 against top-36 and top-39 |
+| setup at SS, bank | 1.111 ns, slack >= 0 | +21.4 ps, routed, every mode | bank-34, sign-off |
+| hold at SS and FF, bank | slack >= 0 | +7.4 ps at FF | bank-34, sign-off |
+| setup at SS, top | 1.111 ns, slack >= 0 | +19.2 ps, routed, after the Vt repair; flat +11.0 ps | top-40, sign-off and flat timing |
+| hold at SS and FF, top | slack >= 0 | +0.8 ps at FF; flat +0.8 ps at FF, +23.4 ps at SS | top-40, sign-off and flat timing |
 | throughput | 8 operations a cycle | 8 | bench test=fetch |
 | fetch to decoded output | <= 7 cycles | 6 | bench test=fetch |
 | filter hit to flush | <= 7 cycles | 5 | bench test=flush |
 | fill rate into one bank | one a cycle | 1 | bench test=fills |
-| bank size | about 22,000 cells | 20,225 at synthesis, 22,283 routed | bank-32 |
-| top size | about 17,000 cells | 10,846 at synthesis, 23,977 routed, most of the growth buffers for the 100 um wire limit | top-32 |
-| bank outline | 3:2 at 52% | 117.456 x 78.304 um, 52.4% at the start | bank-32 |
-| top outline | two rows of four, channels <= 10 um | 509.76 x 223.904 um, spine 57.312 um, channels 9.984 um | top-32, floorplan check |
-| SLVT share | <= 25% of cells | 0% bank, 2.06% top | bank-32, top-32 |
-| skew across the levels | <= 100 ps | 39.7 ps at SS, 48.1 ps at FF | top-32, flat timing |
-| static IR drop, bank | 0.8% a rail | 0.36% VDD, 0.27% VSS (2.51 and 1.90 mV at TT) | bank-32, sign-off |
-| static IR drop, top | 1.6% a rail; aim 1.3% | 1.14% VDD (7.96 mV) and 0.96% VSS (6.73 mV), both on the top's own cells in the spine; bank supply nodes at most 0.37% and 0.34%, the die-edge strips 0.47% and 0.50% | top-32, sign-off |
-| static IR drop, bank and top added | 2.4% a rail | at most 1.497% VDD and 1.232% VSS, the bank's own worst drop added to the top's worst node, which is larger than every bank node | bank-32 and top-32, scripts/ir_combined.py |
-| virus to fetch cell power | >= 1.5 | 3.332 for the whole cache, 3.038 in u_bank_0 alone | top-32, scripts/power_ratio.sh |
-| slew, top | 0.32 ns | no pin over in any mode or corner | top-32, sign-off |
-| scan chains | shift through every chain | bank 2 chains, top 16 chains of 28,782 scan flops in all, on the routed netlists | scripts/scan_shift.sh, top-32 |
-| four-state reset | no control output unknown after reset | pass | scripts/four_state_reset.sh, top-32 |
-| DRC and LVS, bank | no class beyond a stock block's | clean; the deck ran on 36 of the bank's 96 windows | bank-32, sign-off |
-| DRC and LVS, top | no class beyond a stock block's | clean, no routing marker; the deck ran on 235 of the die's 1,173 windows of 10 um, which is the command's method for a die of this size (36 windows or a fifth, whichever is more); two further draws of 235 windows each (`--seed 13` and `--seed 14`) found no marker outside the stock classes either | top-32, sign-off and two DRC draws (runs/top-33.rst) |
-| coverage | 90% lines and branches | pass | top-32, sign-off |
-| mutants | 26 of 30, 14 of 20 control | pass (survivors 5, 95 and 104, as in run top-30); the same on release 1.3's copy | top-32, sign-off; release 1.3 in CI |
+| bank size | about 22,000 cells | 20,225 at synthesis, 22,283 routed | bank-34 |
+| top size | about 17,000 cells | 10,915 at synthesis, 24,420 routed, most of the growth buffers for the 100 um wire limit | top-40 |
+| bank outline | 3:2 at 52% | 117.456 x 78.304 um, 52.4% at the start | bank-34 |
+| top outline | two rows of four, channels <= 10 um | 509.76 x 223.904 um, spine 57.312 um, channels 9.984 um | top-40, floorplan check |
+| SLVT share | <= 25% of cells | 0% bank, 1.31% top | bank-34, top-40 |
+| skew in a bank | <= 80 ps | 31.4 ps at SS | bank-34, scripts/clock_skew.tcl |
+| clk port register skew, top | 5% of the period (55.6 ps) from the mean | 29.7 ps at SS | top-40, sign-off |
+| skew across the levels | <= 100 ps | 59.0 ps at SS, 42.0 ps at FF | top-40, flat timing |
+| static IR drop, bank | 0.8% a rail | 0.36% VDD, 0.27% VSS (2.51 and 1.90 mV at TT) | bank-34, sign-off |
+| static IR drop, top | 1.6% a rail; aim 1.3% | 1.11% VDD (7.77 mV) and 0.98% VSS (6.83 mV) | top-40, sign-off |
+| static IR drop, bank and top added | 2.4% a rail | at most 1.469% VDD and 1.246% VSS, the bank's own worst drop added to the top's worst node, which is larger than every bank node | bank-34 and top-40, scripts/ir_combined.py |
+| virus to fetch cell power | >= 1.5 | 3.292 for the whole cache, 3.038 in u_bank_0 alone | top-40, scripts/power_ratio.sh |
+| slew, top | 0.32 ns | no pin over in any mode or corner, worst 0.313 ns | top-40, sign-off |
+| scan chains | shift through every chain | bank 2 chains, top 16 chains of 28,800 scan flops in all, on the routed netlists | scripts/scan_shift.sh, top-40 |
+| four-state reset | no control output unknown after reset | pass | scripts/four_state_reset.sh, top-40 |
+| DRC and LVS, bank | no class beyond a stock block's | clean; the deck ran on 36 of the bank's 96 windows | bank-34, sign-off |
+| DRC and LVS, top | no class beyond a stock block's | clean, no routing marker; the deck ran on 235 of the die's 1,173 windows of 10 um, the command's method for a die of this size | top-40, sign-off |
+| coverage | 90% lines and branches | pass | top-40, sign-off |
+| mutants | 26 of 30, 14 of 20 control | pass (survivors 5, 95 and 104) | top-40, sign-off |
 
 Bench figures come from `signoff run signoff/uoc_top.toml --only bench`. Run
 names are the records in `runs/`, and "sign-off" is the whole `signoff run`
@@ -163,7 +164,9 @@ typical only. IR drop is read at TT, 0.70 V, on the virus workload. The
 per-rail IR maps of both levels are in doc/images, with a picture of the
 top's supply grid at its south-west corner, and short timing excerpts of
 every mode at SS and FF, for both levels and for flat timing, are in
-runs/reports.
+runs/reports. The top's maps and excerpts come from run top-40. The bank's
+come from run bank-32, whose database is the same as bank-34's byte for
+byte.
 
 ## Using the repository
 
@@ -172,7 +175,8 @@ runs/reports.
 | `make ci` | the test command: bench on both levels (the top's on the patched copy), coverage and mutants of the top (signoff/uoc_top.toml, release 1.3), the bank flow to global placement, early constraint checks of both levels, four-state reset simulation and the floorplan check |
 | `make model` | the Murphi models (outside CI) |
 | `make bank-final`, `make top-final` | the flow of each level to GDS |
-| `make top-eco` | the repair after routing: a slew ECO that routes only the nets it changed, a new extraction, LVT cells swapped to SLVT on the extracted wires, and the final stage again; its results are the top's final ones |
+| `make top-eco` | the repair after routing: a clock ECO and a slew ECO, each routing only the nets it changed and followed by a new extraction, LVT cells swapped to SLVT on the extracted wires, and the final stage again; its results are the top's final ones |
+| `make mbist-start-window` | how far ahead of the falling `tck` edge a `clk` edge can take a new MBIST run bit, on the routed top at SS and FF |
 | `make own-checks-bank`, `make own-checks-top` | scan shift, Vt mix, skew, power ratio and floorplan check of the bank; four-state reset simulation, scan shift, Vt mix, flat timing and floorplan check of the top |
 | `make signoff` | every level to GDS, the sign-off of both and the own checks, from an empty build folder: the bank's flow runs beside the top's synthesis, the bank's sign-off beside the top's flow, and the top's sign-off beside its own checks; logs of the side runs in build/logs |
 | `make all` | `make signoff`, then `make handoff` on its layouts |
