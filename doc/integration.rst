@@ -10,8 +10,10 @@ from bumps onto the M9 mesh over the whole outline.
 
 These notes give what chip integration needs beyond the interface
 specification, which defines every port and its cycle behaviour. Release
-1.3 is the layout of runs bank-34 and top-40, a new run of the top from the
-patched copy with the test access port fixes (plan, Release 1.3). Its pins,
+1.3 is the layout of runs bank-35 and top-41, a new run of the top from the
+patched copy with the test access port fixes (plan, Release 1.3), which one
+``make signoff`` from a clean clone built and passed at both levels with
+every own check. Its pins,
 outline and floorplan are release 1.1's, and ``make views`` writes its
 views. Release 1.2 is release 1.1's layout with the bank disable mask added as an ECO on
 the top (run top-35); its pins, outline and placement are release 1.1's,
@@ -419,18 +421,18 @@ or rest on estimates.
    * - IR drop, top
      - 1.110% on VDD and 0.975% on VSS against 1.6%, worst on the top's own
        cells; estimates, because the SRAM views are abstract
-     - top-40
+     - top-41
    * - IR drop, levels added
      - at most 1.469% VDD and 1.246% VSS against 2.4%: the bank's own worst
        drop added to the top's worst node, which is larger than every bank
        supply node. Estimates on the sign-off command's one-node model of
        each bank
-     - top-40 and bank-34
+     - top-41 and bank-35
    * - setup at SS, top
      - +19.2 ps, from ``u_store_port.store0_addr_q[11]`` to
        ``u_fill_port.ready_q``; flat timing +11.0 ps
-     - top-40
+     - top-41
    * - hold at FF, top
      - +0.8 ps, on the scan path ``u_crossbar_1.ops_q[185]`` to
        ``u_crossbar_1.ops_q[180]``; flat timing +0.8 ps
-     - top-40
+     - top-41

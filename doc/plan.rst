@@ -780,7 +780,8 @@ targets in mk/uoc_top_eco.mk and its configuration (signoff/uoc_top_eco.toml)
 stay in the tree, outside the build and CI. They run at commit b3a38d3.
 
 Without the ECO, ``make signoff`` is release 1.1's target again with one
-more repair step after routing. In run top-40 it built and signed off the
-bank and built the top to its routed database in 3 h 43 min from a clean
-clone. The repair after routing took 61 minutes and the top's sign-off 23
-minutes beside its own checks, so the whole target takes about 5 h 10 min.
+more repair step after routing. In run top-41 it ran in one call from a
+clean clone in 5 h 11 min: the bank's flow beside the top's synthesis took
+46 minutes, the top's flow to its filled database 2 h 56 min (2 h 5 min of
+it global routing at one thread), the repair after routing and the GDS 63
+minutes, and the top's sign-off 25 minutes beside its own checks.

@@ -60,4 +60,5 @@ variant): a ``clk`` edge up to 350.8 ps ahead of the falling ``tck`` edge at
 SS, and 222.1 ps at FF, can take a new run bit.
 
 This variant lies outside the build's own folders, so it is a trial. Run
-top-40 builds the same scripts from a clean clone and is the release.
+top-40 built the same scripts from a clean clone, and run top-41 made the
+release layout from them in one call of ``make signoff``.

@@ -2,7 +2,8 @@ top-40: release 1.3 from a clean clone, with the clock ECO
 ==========================================================
 
 Run top-40 builds release 1.3 in a clean clone with an empty build folder.
-It is the release layout.
+Run top-41 replaced it as the release layout, made by one call of
+``make signoff``.
 
 How it ran
 ----------

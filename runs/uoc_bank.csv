@@ -33,3 +33,4 @@ bank-31,2026-12-23,sign-off,0.021,0.000,0.007,0,0,3435.2,22283,"bank of release 
 bank-32,2026-12-23,sign-off,0.021,0.000,0.007,0,0,3435.2,22283,"bank of release 1.1 (make signoff of run top-32): database byte-identical to bank-31 and to the second build's (top-33); abstract's M6 supply straps written as 528 VDD and 572 VSS pin segments; SIGNOFF PASS, release run PASS; own checks pass; figures as bank-31"
 bank-33,2026-12-24,sign-off,0.021,0.000,0.007,0,0,3435.2,22283,"release 1.3's bank (make signoff of commit aaa0679 from a clean clone), 43 min; bank RTL and flow as release 1.1; SIGNOFF PASS 29; own checks pass; power ratio 3.038; figures as bank-32, database bytes differ from 6ca163a3 (built again on this machine)"
 bank-34,2026-12-24,sign-off,0.021,0.000,0.007,0,0,3435.2,22283,"bank of run top-40 (make signoff of commit 331776a from a clean clone); database byte-identical to release 1.1's (sha1 6ca163a3); SIGNOFF PASS 29; own checks pass; power ratio 3.038; figures as bank-32"
+bank-35,2026-12-25,sign-off,0.021,0.000,0.007,0,0,3435.2,22283,"bank of run top-41 (one make signoff of commit 0674c84 from a clean clone); database byte-identical to bank-33's (sha1 6fb696a7); SIGNOFF PASS 29, record included; release run PASS; own checks pass; power ratio 3.038; figures as bank-32"

@@ -39,3 +39,4 @@ top-37,2026-12-24,clock ECO trial,,,,0,0,,,"trial on top-36's routed top: detour
 top-38,2026-12-24,partial sign-off,0.0162,0,0.0006,0,,,,"trial on top-36's routed top: detoured net's driver replaced by a buffer at its loads fed from two levels up; slack, clocks, electrical pass (port skew 29.5 ps); flat skew 83.2 ps SS pass, flat setup into banks -6.0 ps and hold out of banks -0.4 ps FF fail"
 top-39,2026-12-24,sign-off,0.0192,0,0.0008,0,0,3749.9,24420,"trial on top-36's routed top: top-38's step plus one delay buffer ahead of each bank tap; every sign-off check passes but the record of the trial's name; own checks pass; flat skew 59.0/42.0 ps, flat setup +11.0, hold +0.8 ps; IR 1.11%/0.98%; SLVT 1.31%"
 top-40,2026-12-24,sign-off,0.0192,0,0.0008,0,0,3749.9,24420,"release 1.3 from a clean clone: make signoff of commit 331776a to the routed top (3 h 43 min, databases equal to top-36 at every stage compared), stopped as the repair began; top-eco, sign-off and own checks of commit 6741f2b/2ba9361 in the same folder; final database byte-identical to top-39; SIGNOFF PASS uoc_top 29 and uoc_bank 29; own checks pass; flat skew 59.0/42.0 ps; IR 1.11%/0.98%, levels added 1.469%/1.246%; cache power ratio 3.292"
+top-41,2026-12-25,sign-off,0.0192,0,0.0008,0,0,3749.9,24420,"release 1.3: one make signoff of commit 0674c84 from a clean clone, 5 h 11 min, exit 0; SIGNOFF PASS uoc_top 30 (record included) and uoc_bank 29; own checks pass; final netlist byte-identical to top-40, databases differ in bytes, slacks within 1 ps of top-40; flat setup +11.0, hold +0.8 FF/+23.3 SS, flat skew 59.0/42.0 ps; IR 1.11%/0.98%"

@@ -10,7 +10,7 @@ fall in different banks. It is built as eight hardened bank partitions
 
 ![Routed top](doc/images/uoc_top_layout.png)
 
-The routed `uoc_top` (509.760 x 223.904 um, run top-40): two rows of four
+The routed `uoc_top` (509.760 x 223.904 um, run top-41): two rows of four
 banks face a 57.312 um spine that carries the ports' logic, the crossbar and
 the fill and store broadcasts. M5 and M6 are drawn in the spine and the
 channels, M7 over the banks; the banks show as their abstracts.
@@ -38,22 +38,13 @@ one buffer. Release 1.2's ECO stage and its configuration
 (signoff/uoc_top_eco.toml) stay in the tree outside the build and CI, and
 run at commit b3a38d3.
 
-Release 1.3's layout is run top-40 (runs/top-40.rst), built from a clean
-clone with an empty build folder. The bank (run bank-34, the same database
-byte for byte as release 1.1's) and the top both give SIGNOFF PASS, and
-every own check of both levels passes, flat timing across the levels
-included. The rule that one call of `make signoff` makes the signed-off
-layout is not met yet, so that call remains to be run on this commit. The
-build did not run as one call:
-the call of commit 331776a built and signed off the bank and built the top
-to its routed database, and it was stopped as the repair after routing began,
-since that commit's repair has no clock ECO. The top's repair after routing,
-its sign-off and its own checks then ran as separate targets of commit
-6741f2b in the same folder, and the sign-off again at commit 2ba9361, which
-only removes the pending list. The top's final database equals the one that
-the same scripts made on run top-36's routed top (run top-39) byte for
-byte. Release 1.2's top (run top-35, commit b3a38d3) was the last one
-signed off before it.
+Release 1.3's layout is run top-41 (runs/top-41.rst), which one call of
+`make signoff` of commit 0674c84 built in a clean clone with an empty build
+folder in 5 h 11 min. The bank (run bank-35) and the top both give SIGNOFF
+PASS, and every own check of both levels passes, flat timing across the
+levels included. `signoff run --release` passes on the bank's layout.
+Release 1.2's top (run top-35, commit b3a38d3) was the last one signed off
+before it.
 
 ## Release 1.2
 
@@ -121,40 +112,40 @@ was the first build of release 1.1, made in two calls of the target.
 
 ## Targets and results
 
-Every figure below comes from release 1.3's build, run top-40 with its bank
-(run bank-34), unless a row names another run.
+Every figure below comes from release 1.3's build, run top-41 with its bank
+(run bank-35), unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| whole build and sign-off | one `make signoff` from a clean checkout, aim 5 h | not met as one call: the target built and signed off the bank and built the top to its routed database in 3 h 43 min; the top's repair after routing, sign-off and own checks then ran as separate targets of a later commit in the same folder | top-40 |
-| repeat of a build | same databases | the top's routed database before the repair (5_route.odb) and its final database, netlist and filled database after it byte-identical; the bank's database the same as release 1.1's | top-40 against top-36 and top-39 |
-| setup at SS, bank | 1.111 ns, slack >= 0 | +21.4 ps, routed, every mode | bank-34, sign-off |
-| hold at SS and FF, bank | slack >= 0 | +7.4 ps at FF | bank-34, sign-off |
-| setup at SS, top | 1.111 ns, slack >= 0 | +19.2 ps, routed, after the Vt repair; flat +11.0 ps | top-40, sign-off and flat timing |
-| hold at SS and FF, top | slack >= 0 | +0.8 ps at FF; flat +0.8 ps at FF, +23.4 ps at SS | top-40, sign-off and flat timing |
+| whole build and sign-off | one `make signoff` from a clean checkout, aim 5 h | one call of 5 h 11 min, SIGNOFF PASS for `uoc_bank` (29 passed) and `uoc_top` (30 passed), every own check passing | top-41 |
+| repeat of a build | same databases | the top's final netlist the same as run top-40's byte for byte; its databases differ in their bytes (built on another machine) and its slacks by under 1 ps, which leaves every top figure in this table as it was; the bank's database the same as bank-33's | top-41 against top-40 |
+| setup at SS, bank | 1.111 ns, slack >= 0 | +21.4 ps, routed, every mode | bank-35, sign-off |
+| hold at SS and FF, bank | slack >= 0 | +7.4 ps at FF | bank-35, sign-off |
+| setup at SS, top | 1.111 ns, slack >= 0 | +19.2 ps, routed, after the Vt repair; flat +11.0 ps | top-41, sign-off and flat timing |
+| hold at SS and FF, top | slack >= 0 | +0.8 ps at FF; flat +0.8 ps at FF, +23.3 ps at SS | top-41, sign-off and flat timing |
 | throughput | 8 operations a cycle | 8 | bench test=fetch |
 | fetch to decoded output | <= 7 cycles | 6 | bench test=fetch |
 | filter hit to flush | <= 7 cycles | 5 | bench test=flush |
 | fill rate into one bank | one a cycle | 1 | bench test=fills |
-| bank size | about 22,000 cells | 20,225 at synthesis, 22,283 routed | bank-34 |
-| top size | about 17,000 cells | 10,915 at synthesis, 24,420 routed, most of the growth buffers for the 100 um wire limit | top-40 |
-| bank outline | 3:2 at 52% | 117.456 x 78.304 um, 52.4% at the start | bank-34 |
-| top outline | two rows of four, channels <= 10 um | 509.76 x 223.904 um, spine 57.312 um, channels 9.984 um | top-40, floorplan check |
-| SLVT share | <= 25% of cells | 0% bank, 1.31% top | bank-34, top-40 |
-| skew in a bank | <= 80 ps | 31.4 ps at SS | bank-34, scripts/clock_skew.tcl |
-| clk port register skew, top | 5% of the period (55.6 ps) from the mean | 29.7 ps at SS | top-40, sign-off |
-| skew across the levels | <= 100 ps | 59.0 ps at SS, 42.0 ps at FF | top-40, flat timing |
-| static IR drop, bank | 0.8% a rail | 0.36% VDD, 0.27% VSS (2.51 and 1.90 mV at TT) | bank-34, sign-off |
-| static IR drop, top | 1.6% a rail; aim 1.3% | 1.11% VDD (7.77 mV) and 0.98% VSS (6.83 mV) | top-40, sign-off |
-| static IR drop, bank and top added | 2.4% a rail | at most 1.469% VDD and 1.246% VSS, the bank's own worst drop added to the top's worst node, which is larger than every bank node | bank-34 and top-40, scripts/ir_combined.py |
-| virus to fetch cell power | >= 1.5 | 3.292 for the whole cache, 3.038 in u_bank_0 alone | top-40, scripts/power_ratio.sh |
-| slew, top | 0.32 ns | no pin over in any mode or corner, worst 0.313 ns | top-40, sign-off |
-| scan chains | shift through every chain | bank 2 chains, top 16 chains of 28,800 scan flops in all, on the routed netlists | scripts/scan_shift.sh, top-40 |
-| four-state reset | no control output unknown after reset | pass | scripts/four_state_reset.sh, top-40 |
-| DRC and LVS, bank | no class beyond a stock block's | clean; the deck ran on 36 of the bank's 96 windows | bank-34, sign-off |
-| DRC and LVS, top | no class beyond a stock block's | clean, no routing marker; the deck ran on 235 of the die's 1,173 windows of 10 um, the command's method for a die of this size | top-40, sign-off |
-| coverage | 90% lines and branches | pass | top-40, sign-off |
-| mutants | 26 of 30, 14 of 20 control | pass (survivors 5, 95 and 104) | top-40, sign-off |
+| bank size | about 22,000 cells | 20,225 at synthesis, 22,283 routed | bank-35 |
+| top size | about 17,000 cells | 10,915 at synthesis, 24,420 routed, most of the growth buffers for the 100 um wire limit | top-41 |
+| bank outline | 3:2 at 52% | 117.456 x 78.304 um, 52.4% at the start | bank-35 |
+| top outline | two rows of four, channels <= 10 um | 509.76 x 223.904 um, spine 57.312 um, channels 9.984 um | top-41, floorplan check |
+| SLVT share | <= 25% of cells | 0% bank, 1.31% top | bank-35, top-41 |
+| skew in a bank | <= 80 ps | 31.4 ps at SS | bank-35, scripts/clock_skew.tcl |
+| clk port register skew, top | 5% of the period (55.6 ps) from the mean | 29.7 ps at SS | top-41, sign-off |
+| skew across the levels | <= 100 ps | 59.0 ps at SS, 42.0 ps at FF | top-41, flat timing |
+| static IR drop, bank | 0.8% a rail | 0.36% VDD, 0.27% VSS (2.51 and 1.90 mV at TT) | bank-35, sign-off |
+| static IR drop, top | 1.6% a rail; aim 1.3% | 1.11% VDD (7.77 mV) and 0.98% VSS (6.83 mV) | top-41, sign-off |
+| static IR drop, bank and top added | 2.4% a rail | at most 1.469% VDD and 1.246% VSS, the bank's own worst drop added to the top's worst node, which is larger than every bank node | bank-35 and top-41, scripts/ir_combined.py |
+| virus to fetch cell power | >= 1.5 | 3.292 for the whole cache (run top-40, whose final netlist is the same), 3.038 in u_bank_0 alone | top-40 and bank-35, scripts/power_ratio.sh |
+| slew, top | 0.32 ns | no pin over in any mode or corner, worst 0.313 ns | top-41, sign-off |
+| scan chains | shift through every chain | bank 2 chains, top 16 chains of 28,800 scan flops in all, on the routed netlists | scripts/scan_shift.sh, top-41 |
+| four-state reset | no control output unknown after reset | pass | scripts/four_state_reset.sh, top-41 |
+| DRC and LVS, bank | no class beyond a stock block's | clean; the deck ran on 36 of the bank's 96 windows | bank-35, sign-off |
+| DRC and LVS, top | no class beyond a stock block's | clean, no routing marker; the deck ran on 235 of the die's 1,173 windows of 10 um, the command's method for a die of this size | top-41, sign-off |
+| coverage | 90% lines and branches | pass | top-41, sign-off |
+| mutants | 85% of all, 70% of control | 29 of 30 caught, 18 of 20 control (survivors 5, 95 and 104) | top-41, sign-off |
 
 Bench figures come from `signoff run signoff/uoc_top.toml --only bench`. Run
 names are the records in `runs/`, and "sign-off" is the whole `signoff run`
@@ -164,9 +155,9 @@ typical only. IR drop is read at TT, 0.70 V, on the virus workload. The
 per-rail IR maps of both levels are in doc/images, with a picture of the
 top's supply grid at its south-west corner, and short timing excerpts of
 every mode at SS and FF, for both levels and for flat timing, are in
-runs/reports. The top's maps and excerpts come from run top-40. The bank's
-come from run bank-32, whose database is the same as bank-34's byte for
-byte.
+runs/reports. The top's maps and excerpts come from run top-41. The bank's
+come from run bank-32, whose figures are the same as bank-35's. The bank's
+hand-off targets were not run on bank-35's database.
 
 ## Using the repository
 
