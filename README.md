@@ -138,7 +138,7 @@ Every figure below comes from release 1.3's build, run top-41 with its bank
 | static IR drop, bank | 0.8% a rail | 0.36% VDD, 0.27% VSS (2.51 and 1.90 mV at TT) | bank-35, sign-off |
 | static IR drop, top | 1.6% a rail; aim 1.3% | 1.11% VDD (7.77 mV) and 0.98% VSS (6.83 mV) | top-41, sign-off |
 | static IR drop, bank and top added | 2.4% a rail | at most 1.469% VDD and 1.246% VSS, the bank's own worst drop added to the top's worst node, which is larger than every bank node | bank-35 and top-41, scripts/ir_combined.py |
-| virus to fetch cell power | >= 1.5 | 3.292 for the whole cache (run top-40, whose final netlist is the same), 3.038 in u_bank_0 alone | top-40 and bank-35, scripts/power_ratio.sh |
+| virus to fetch cell power | >= 1.5 | 3.292 for the whole cache, 3.038 in u_bank_0 alone | top-41 and bank-35, scripts/power_ratio.sh |
 | slew, top | 0.32 ns | no pin over in any mode or corner, worst 0.313 ns | top-41, sign-off |
 | scan chains | shift through every chain | bank 2 chains, top 16 chains of 28,800 scan flops in all, on the routed netlists | scripts/scan_shift.sh, top-41 |
 | four-state reset | no control output unknown after reset | pass | scripts/four_state_reset.sh, top-41 |
