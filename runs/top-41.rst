@@ -114,10 +114,12 @@ sustained fetch workload)::
     ir_combined: PASS
     POWER RATIO PASS: virus/fetch cell power of uoc_top with its eight banks 3.292, limit 1.5
 
-The release bars on the bank's layout, in a folder of their own beside the
-top's global routing::
+The release bars, each in a folder of its own, the bank's beside the top's
+global routing and the top's after the call (29 minutes at eight jobs,
+beside the hand-off targets)::
 
     signoff run signoff/uoc_bank.toml --release   SIGNOFF PASS uoc_bank: 29 passed
+    signoff run signoff/uoc_top.toml --release    SIGNOFF PASS uoc_top: 30 passed
 
 Not run
 -------

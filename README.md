@@ -42,7 +42,7 @@ Release 1.3's layout is run top-41 (runs/top-41.rst), which one call of
 `make signoff` of commit 0674c84 built in a clean clone with an empty build
 folder in 5 h 11 min. The bank (run bank-35) and the top both give SIGNOFF
 PASS, and every own check of both levels passes, flat timing across the
-levels included. `signoff run --release` passes on the bank's layout.
+levels included. `signoff run --release` passes on both levels' layouts.
 Release 1.2's top (run top-35, commit b3a38d3) was the last one signed off
 before it.
 
